@@ -209,17 +209,16 @@ drains as zeros, as the reference model decodes it.
 Visits and sample updates
 -------------------------
 
-A pass visits its blocks in order. The parser fetches the state word of the
-next block while it decodes the current one, and takes the word straight from
-the SRAM output when it arrives, or from its one-word buffer when the current
-visit is still busy. At the start of a visit the parser also registers the
-summaries that the item selection needs (G, H, which coefficient groups are
-complete and how many refinement bits each chunk has), so that no wide
-reduction of the significance sits in the bit window loop. The visit decodes
-its elements one a cycle: a types word with its sign bits, a transition word,
-an option identifier, or a group of up to 16 refinement bits. Refinement bits
-are collected in the newly significant vector, which holds the whole plane of
-the block by the end of stage 4.
+A pass visits its blocks in order. The parser reads the state word of the
+next block in the cycle the current visit ends, and the next visit starts one
+cycle later, straight from the SRAM output. At the start of a visit the
+parser also registers the summaries that the item selection needs (G, H,
+which coefficient groups are complete and how many refinement bits each chunk
+has), so that no wide reduction of the significance sits in the bit window
+loop. The visit decodes its elements one a cycle: a types word with its sign
+bits, a transition word, an option identifier, or a group of up to 16
+refinement bits. Refinement bits are collected in the newly significant
+vector, which holds the whole plane of the block by the end of stage 4.
 
 Each element is decided one cycle before it is decoded. The parser keeps a
 table of the 16 items of the current stage (kind, candidate mask, word length
@@ -232,10 +231,8 @@ with the option that will then stand for its word length. The result is kept
 only if the element is actually taken. The first cycle of a visit has no
 element, because the description of its first item is made in that cycle.
 
-The state word goes back in the cycle the visit ends, straight from the visit
-registers, and only if it changed. The next visit starts in that same cycle.
-If the store is in the write half of a read-modify-write, the visit end waits
-one cycle.
+How the state word goes back to the SRAM while the visit runs is described
+under the state word path below.
 
 Stage 4 makes the plane bits of the block. Sending them to the samples at once
 would cost up to seven read-modify-write cycles per block and plane, which the
@@ -313,33 +310,114 @@ The ideal clock figure is taken before any repair, with wires by fan-out
 alone. Its worst paths run from ``window_bits`` through the take and the merge
 into the buffer FIFO, on nets of 26 to 67 loads that the layout will buffer.
 
-State-word latency
-------------------
+State word path
+---------------
 
-The requirement asks that a state word goes from read to write-back in at most
-four cycles. The lane does not meet this as written: a state word is read up
-to a visit ahead and is held for as long as its block has elements, which is
-longer than four cycles for a busy block. The hazard that the rule guards
-against, a later read of a word whose update is still in flight, cannot occur
-here, so no forwarding is needed:
+Later stages of a plane revisit the state words that earlier stages have
+just updated, so a lane writes every state word back within four cycles of
+its read. A cycle count below runs from the cycle in which an access is
+issued at the SRAM port, and "age" is the number of cycles since the word
+was last read or written.
 
-- Within a pass each block is visited once, and the word fetched ahead is
-  always that of a later block.
-- A pass starts only when the last visit of the previous one has ended, and a
-  visit ends in the cycle its write-back reaches the SRAM.
-- The flush reads state words only after the last pass.
-- The sample read-modify-write holds the port for its read and its write in
-  consecutive cycles, and the update engine works on one block at a time.
+The parser reads a state word only in two places: at the start of a visit,
+and in the flush after the last pass. The visit registers (significance,
+newly significant, sign and pending vectors, B and the three D flags) are
+the word while the visit runs, and every element updates them in the cycle
+it is decoded. The word goes back as follows.
+
+- Read. The read of the next block's word is issued in the cycle the
+  current visit ends (cycle ``E``), or in the first cycle of a pass. The word
+  arrives in cycle ``E + 1``, and the next visit starts in that cycle.
+- Checkpoint. While a visit runs, it writes its word back from the visit
+  registers at age 4, whether or not an element changed it. The write data
+  is also the word that the rest of the visit works on, so a checkpoint is a
+  read through a bypass as well as a write-back, and the age restarts. Stage
+  4 writes the word unfolded here (newly significant and refinement bits
+  still in their own vector).
+- Last write-back. When the visit ends with a change since its last read or
+  checkpoint (in stage 4, whenever the newly significant or pending vector
+  is not zero, because the fold at the end of the plane changes them), the
+  word goes back in cycle ``E + 1`` if the age in cycle ``E`` is 3 or less,
+  while the port reads the next block in cycle ``E``. The visit registers
+  still hold the old block in ``E + 1``, because the new visit loads them at
+  the end of that cycle. Otherwise, and when the pass has no next block,
+  the word goes back in cycle ``E`` and the next read follows in ``E + 1``.
+  Stage 4 folds the plane here, as before: the newly significant bits join
+  the significance, and the plane bits are sent to the samples or kept in
+  the pending vector.
+- Port for the checkpoint. In the cycle before a checkpoint (age 3) the
+  store starts no sample read-modify-write, so the write half of one cannot
+  hold the port when the checkpoint falls due. The same holds in the cycle
+  ``E`` of a visit end that leaves its last write-back to ``E + 1``. Clearing
+  and the drain never overlap a pass.
+
+No word is read while an update of it is in flight, so the state words need
+no forwarding beyond the checkpoint's own bypass. A pass visits each block
+once, so the read at a visit end is always of another block. A new pass, and
+the flush, start only after the last visit of the previous pass has ended
+and its last write-back has been issued. With a single block, the next
+pass's read therefore comes at least one cycle after that write-back. The
+flush reads words without changing them and writes no state word.
+
+The SRAM port serves, in each cycle, the first of these that asks for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - access
+     - cycles
+   * - 1
+     - write half of a sample read-modify-write
+     - 1, the cycle after its read
+   * - 2
+     - clear at segment start
+     - 8 a block
+   * - 3
+     - drain read
+     - 8 a block, after the decode
+   * - 4
+     - state word: checkpoint, last write-back, visit read, flush read
+     - 1 each
+   * - 5
+     - DC value write
+     - 1 a block, in the DC stage
+   * - 6
+     - read half of a sample read-modify-write (not at age 3 or in a cycle
+       ``E`` with a write-back left to ``E + 1``)
+     - 1
+
+A sample update reads a sample word, merges the plane bits on the SRAM
+output and writes it back in the next cycle, so sample words are always
+written one cycle after their read. The update engine takes one block at a
+time and the parser waits at the next stage-4 update while one is in
+progress.
+
+An example. Block 5 has a stage-2 visit with six elements after block 4's
+visit ends in cycle 100. The port reads block 5 in cycle 100, and in cycle
+101 writes block 4 back while block 5's visit starts. Cycle 102 describes
+the first element, and the elements are decoded in cycles 103 to 108. The
+checkpoints come in cycles 104 (age 4 from the read) and 108, and the store
+starts no sample read-modify-write in cycles 103 and 107. The visit ends in
+cycle 109 with age 1, so the port reads block 6 in cycle 109, and block 5's
+last write-back goes in cycle 110.
+
+A visit now costs one cycle more than before, because the next word is read
+at the visit end and not fetched ahead. That is about 1,000 cycles on a
+budget segment. The checkpoints and the blocked starts leave the sample
+updates one read-modify-write in four cycles while a long visit runs. The
+measured figures for the worst segment and the throughput are given under
+results below.
 
 The bench checks this in every run. A watch bound into each lane
-(``tb/idc_tb_state_watch.sv``, built by ``tests/run_bench.sh``) marks a state
-word as held from its read until its visit ends, and fails the run when a held
-word is read again or a word is written back without a read. It prints the
-longest read-to-write-back of the run as ``FIGURE state_word_cycles``, which
-is 35 cycles in the workload. The deviation stays listed as
-``state_word_cycles`` in ``signoff/pending``. ``tests/watch_selfcheck.sh``
-breaks the parser's choice of the next block so that it can fetch the block
-still being visited, and the watch must then fail.
+(``tb/idc_tb_state_watch.sv``, built by ``tests/run_bench.sh``) follows the
+store port and the visit registers. It fails the run when a state word is
+written more than four cycles after its last read or write, when a visit
+holds a changed word at age 4 or more without writing it, when a visit ends
+with a change that is not written in that cycle or the next, and when a word
+is read while a change of it is still held. It prints the longest read to
+write-back of the run as ``FIGURE state_word_cycles``, and ``make signoff``
+fails when the workload's figure is above four.
 
 Drain
 -----

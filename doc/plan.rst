@@ -95,12 +95,14 @@ ahead, so only the codeword decode and the length select sit in that loop.
 The lane section of this specification gives the storage layout and the
 pipeline.
 
-Each block has one state word with its significance and sign bits, and the
-lane holds that word in registers while it visits the block. For a busy
-block that is longer than the four cycles from read to write-back that the
-requirements fix. The hazard behind that rule cannot arise, because a pass
-visits each block once and starts only after the previous pass's last
-write-back, so no forwarding is needed. This departure is listed as open.
+Each block has one state word with its significance and sign bits. The lane
+reads it when the block's visit starts and works on it in registers, and the
+visit writes it back every fourth cycle and at its end, so no word is held
+more than four cycles from its read, or its last write-back, to its next
+write-back. Each of these write-backs also serves as a read through a bypass
+for the rest of the visit. A pass visits each block once and starts only
+after the previous pass's last write-back, so no other read can meet a word
+whose update is in flight. The lane section gives the port schedule.
 
 A lane starts the next segment only once the gather has drained the previous
 one, and it first writes zeros over the coefficient store. No state therefore
