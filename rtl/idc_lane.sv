@@ -59,6 +59,7 @@ module idc_lane
 
   logic         ctx_read;
   logic         ctx_write;
+  logic         ctx_reserve;
   logic [4:0]   ctx_block;
   logic [255:0] ctx_write_data;
   logic         ctx_grant;
@@ -189,6 +190,7 @@ module idc_lane
     .take            (take),
     .ctx_read        (ctx_read),
     .ctx_write       (ctx_write),
+    .ctx_reserve     (ctx_reserve),
     .ctx_block       (ctx_block),
     .ctx_write_data  (ctx_write_data),
     .ctx_grant       (ctx_grant),
@@ -220,6 +222,7 @@ module idc_lane
     .rst_n           (rst_n),
     .ctx_read        (ctx_read),
     .ctx_write       (ctx_write),
+    .ctx_reserve     (ctx_reserve),
     .ctx_block       (ctx_block),
     .ctx_write_data  (ctx_write_data),
     .ctx_grant       (ctx_grant),

@@ -24,6 +24,7 @@ module idc_lane_parser (
 
   output logic         ctx_read,
   output logic         ctx_write,
+  output logic         ctx_reserve,
   output logic [4:0]   ctx_block,
   output logic [255:0] ctx_write_data,
   input  logic         ctx_grant,
@@ -204,6 +205,9 @@ module idc_lane_parser (
   logic [63:0] pend;
   logic        dirty;
   logic        had_fresh;
+  logic        stored_fresh;
+  logic [2:0]  age;
+  logic        retire;
 
   // transition flags of the visited block, copied in so that no block select sits in the window loop
   logic        visit_tran_b;
@@ -692,49 +696,87 @@ module idc_lane_parser (
     end
   end
 
-  // store port: write-back first, then the fetch of the next visit, then flush reads
+  // State word port. A visit writes its word back at age 4 (cycles since its read or last
+  // write-back), and its last write-back goes either in its end cycle or, while the port reads the
+  // next block's word, in the cycle after, when the visit registers still hold the old block.
   logic want_fetch;
   logic flush_read;
-  assign want_fetch = (phase == PHASE_PASS) && fetch_state == 2'd0 && fetch_block < blocks;
+  logic need_final;
+  logic end_write;
+  logic checkpoint;
+  logic fetch_issue;
+  logic final_format;
+  assign want_fetch = (phase == PHASE_PASS) && fetch_state == 2'd0 && fetch_block < blocks && !truncated;
   assign flush_read = (phase == PHASE_FLUSH) && flush_state == 2'd1;
 
-  logic write_back;
-  logic [255:0] fetch_word;
-  assign fetch_word = (fetch_state == 2'd1) ? ctx_read_data : fetched;
-
-  // the state word goes back straight from the visit registers in the cycle the visit ends;
-  // stage 4 folds the new coefficients into the significance and keeps the plane bits when
-  // they are not sent now
+  // stage 4 changes the word at the end of the plane whenever the fold moves a bit
   always_comb begin
     if (stage == 3'd4) begin
-      write_back     = had_fresh || pend != 0 || (!merge_now && fresh != 0);
-      ctx_write_data = {merge_now ? 63'b0 : fresh[63:1], visit_tran_d[2], sign[63:1], visit_tran_d[1],
-                        63'b0, visit_tran_d[0], sig[63:1] | fresh[63:1], visit_tran_b};
+      need_final = dirty || had_fresh || stored_fresh || pend != 0 || (!merge_now && fresh != 0);
     end else begin
-      write_back     = dirty;
-      ctx_write_data = {pend[63:1], visit_tran_d[2], sign[63:1], visit_tran_d[1],
-                        fresh[63:1], visit_tran_d[0], sig[63:1], visit_tran_b};
+      need_final = dirty;
     end
   end
-  assign visit_start = (phase == PHASE_PASS) && (!visiting || visit_end) && fetch_state != 2'd0 && !truncated;
+
+  assign visit_start = (phase == PHASE_PASS) && !visiting && fetch_state == 2'd1 && !truncated;
   assign element_fire = (phase == PHASE_PASS) && fits;
   assign element_cut  = (phase == PHASE_PASS) && cut;
-  assign visit_end = (phase == PHASE_PASS) && visiting && element_ready && !have_item && (ctx_grant || !write_back)
+  assign visit_end = (phase == PHASE_PASS) && visiting && element_ready && !have_item && ctx_grant
                      && !(stage == 3'd4 && merge_now && update_valid);
+  assign end_write   = visit_end && need_final && (age >= 3'd4 || !want_fetch);
+  assign checkpoint  = visiting && !visit_end && age >= 3'd4 && ctx_grant;
+  assign fetch_issue = want_fetch && ctx_grant && !retire && !end_write && !checkpoint
+                       && (!visiting || visit_end);
+
+  // no sample read-modify-write may start the cycle before a checkpoint, whose write half would
+  // otherwise hold the port
+  assign ctx_reserve = visiting && age == 3'd3;
 
   always_comb begin
-    ctx_read       = 1'b0;
-    ctx_write      = 1'b0;
-    ctx_block      = '0;
-    if (visit_end && write_back) begin
+    ctx_read     = 1'b0;
+    ctx_write    = 1'b0;
+    ctx_block    = '0;
+    final_format = 1'b0;
+    if (retire || end_write) begin
+      ctx_write    = 1'b1;
+      ctx_block    = block;
+      final_format = 1'b1;
+    end else if (checkpoint) begin
       ctx_write = 1'b1;
       ctx_block = block;
-    end else if (want_fetch) begin
+    end else if (fetch_issue) begin
       ctx_read  = 1'b1;
       ctx_block = fetch_block[4:0];
     end else if (flush_read) begin
       ctx_read  = 1'b1;
       ctx_block = flush_block[4:0];
+    end
+  end
+
+  // the last write-back of stage 4 folds the new coefficients into the significance and keeps
+  // the plane bits when they are not sent now
+  always_comb begin
+    if (stage == 3'd4 && final_format) begin
+      ctx_write_data = {merge_now ? 63'b0 : fresh[63:1], visit_tran_d[2], sign[63:1], visit_tran_d[1],
+                        63'b0, visit_tran_d[0], sig[63:1] | fresh[63:1], visit_tran_b};
+    end else begin
+      ctx_write_data = {pend[63:1], visit_tran_d[2], sign[63:1], visit_tran_d[1],
+                        fresh[63:1], visit_tran_d[0], sig[63:1], visit_tran_b};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire <= 1'b0;
+    end else begin
+      retire <= visit_end && need_final && !end_write;
+    end
+    if (visit_start) begin
+      age <= 3'd2;
+    end else if (checkpoint) begin
+      age <= 3'd1;
+    end else if (age != 3'd7) begin
+      age <= age + 3'd1;
     end
   end
 
@@ -1050,7 +1092,7 @@ module idc_lane_parser (
 
         // start of a pass, once the last write-back of the previous one is done
         PHASE_PASS_END: begin
-          if (!visiting && !update_valid) begin
+          if (!visiting && !update_valid && !retire) begin
             if (truncated) begin
               phase       <= PHASE_FLUSH;
               flush_state <= 2'd0;
@@ -1072,13 +1114,17 @@ module idc_lane_parser (
         end
 
         PHASE_PASS: begin
-          // fetch of the next visit's state word
-          if (fetch_state == 2'd0 && want_fetch && !ctx_write && ctx_grant) begin
+          // read of the next visit's state word
+          if (fetch_issue) begin
             fetch_state   <= 2'd1;
             fetched_block <= fetch_block[4:0];
-          end else if (fetch_state == 2'd1) begin
-            fetch_state <= 2'd2;
-            fetched     <= ctx_read_data;
+          end
+
+          // a checkpoint is a read of the word through the bypass as well, so the changes
+          // counted from here are those of later elements
+          if (checkpoint) begin
+            dirty        <= 1'b0;
+            stored_fresh <= stored_fresh || fresh != 0;
           end
 
           if (fits || cut) begin
@@ -1147,24 +1193,24 @@ module idc_lane_parser (
             if (truncated) phase <= PHASE_PASS_END;
           end
 
-          // next visit
-          // the state word is taken straight from the store in the cycle it arrives
+          // next visit, straight from the store in the cycle its word arrives
           if (visit_start) begin
             visiting    <= 1'b1;
             block       <= fetched_block;
-            sig         <= {fetch_word[63:1], 1'b0};
-            fresh       <= {fetch_word[127:65], 1'b0};
-            had_fresh   <= fetch_word[127:65] != 0;
-            sign        <= {fetch_word[191:129], 1'b0};
-            pend        <= {fetch_word[255:193], 1'b0};
-            visit_tran_b <= fetch_word[0];
-            visit_tran_d <= {fetch_word[192], fetch_word[128], fetch_word[64]};
-            visit_tran_g <= grand_flags(fetch_word[63:0]);
-            parents_open <= |(active[3:1] & ~fetch_word[3:1]);
-            group_full   <= full_groups(fetch_word[63:0]);
-            for (int c = 0; c < 4; c++) chunk_size[c] <= refine_count(fetch_word[63:0], active, c);
-            visit_tran_h <= group_flags(fetch_word[63:0]);
+            sig         <= {ctx_read_data[63:1], 1'b0};
+            fresh       <= {ctx_read_data[127:65], 1'b0};
+            had_fresh   <= ctx_read_data[127:65] != 0;
+            sign        <= {ctx_read_data[191:129], 1'b0};
+            pend        <= {ctx_read_data[255:193], 1'b0};
+            visit_tran_b <= ctx_read_data[0];
+            visit_tran_d <= {ctx_read_data[192], ctx_read_data[128], ctx_read_data[64]};
+            visit_tran_g <= grand_flags(ctx_read_data[63:0]);
+            parents_open <= |(active[3:1] & ~ctx_read_data[3:1]);
+            group_full   <= full_groups(ctx_read_data[63:0]);
+            for (int c = 0; c < 4; c++) chunk_size[c] <= refine_count(ctx_read_data[63:0], active, c);
+            visit_tran_h <= group_flags(ctx_read_data[63:0]);
             dirty       <= 1'b0;
+            stored_fresh <= 1'b0;
             item_done   <= '0;
             fetch_state <= 2'd0;
             fetch_block <= next_needed;

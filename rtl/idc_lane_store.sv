@@ -7,6 +7,7 @@ module idc_lane_store (
   // block state words
   input  logic         ctx_read,
   input  logic         ctx_write,
+  input  logic         ctx_reserve,
   input  logic [4:0]   ctx_block,
   input  logic [255:0] ctx_write_data,
   output logic         ctx_grant,
@@ -150,10 +151,10 @@ module idc_lane_store (
   end
 
   // port arbitration: the write half of a read-modify-write comes first, then the clear,
-  // the drain, state words and DC values
+  // the drain, state words and DC values; the parser reserves the cycle before a checkpoint
   assign ctx_grant = !write_phase && !draining && !clearing;
-  assign start_rmw = busy && any_needed && !write_phase && !ctx_read && !ctx_write && !draining
-                     && !clearing && !dc_write;
+  assign start_rmw = busy && any_needed && !write_phase && !ctx_read && !ctx_write && !ctx_reserve
+                     && !draining && !clearing && !dc_write;
   assign finish        = busy && !any_needed && !write_phase;
   assign update_ready  = finish && !from_dc;
   assign update_idle   = !busy && dc_pending == 0;
