@@ -128,7 +128,9 @@ signoff: synth handoff
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-targets TARGETS_DEF=$(FINAL_DEF) TARGETS_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) bench || status=1; \
-	grep -h '^FIGURE state_word_cycles' $(BENCH_DIR)/*workload*.log || status=1; \
+	awk '/^FIGURE state_word_cycles / { found = 1; print; if ($$3 > 4) over = 1 } \
+		END { if (!found || over) { print "state word read to write-back above 4 cycles or not measured"; exit 1 } }' \
+		$(BENCH_DIR)/*workload*.log || status=1; \
 	exit $$status
 
 ci:

@@ -8,7 +8,11 @@ of the plan and the requirements later added cases P1 to P6. When the lane
 count, the lane's segment start and its state-word handling changed, a
 reader with no part in the design got the requirements and the changed
 specification alone, found the segment start and the state-word handling
-sound, and added cases S1 to S6. The table keeps
+sound, and added cases S1 to S6. When the lane's state word path changed
+to write every word back within four cycles of its read, another reader with
+no part in the change got the requirements and the changed plan and lane
+specification alone, worked cases through them cycle by cycle, and added
+cases S7 to S10. The table keeps
 each failing case, its severity, the fix in the specification, and the test
 or run that covers it. Test names are the testbench's runs (``+test=NAME``).
 
@@ -215,3 +219,46 @@ derivation.
      - minor
      - The specification states them for four lanes next to eight.
      - none needed
+   * - S7
+     - The write half of a sample read-modify-write outranks the state word
+       accesses, and the specification gave no rule for a read that meets
+       it. A 19-element visit whose update engine starts a read half in the
+       cycle before the visit ends loses the port for the next block's read
+       in the end cycle, and the next visit would load a sample word. The
+       same holds for the first read of a pass and for flush reads.
+     - serious
+     - A visit ends, and any state word read is issued, only in a cycle in
+       which no write half holds the port, and the age goes on counting
+       while it waits; a word of age 4 goes back before the read. The lane
+       specification says so.
+     - state word watch in every run: a visit that starts with a word other
+       than the SRAM's, and a write-back refused by the port, fail the run
+   * - S8
+     - A stage-4 visit that must wait for the update engine went on making
+       checkpoints, so the engine got one read-modify-write in four cycles
+       just when the parser waited on it, and the specification did not say
+       what the visit holds while it waits.
+     - serious
+     - A waiting stage-4 visit writes its folded word at once and makes no
+       more checkpoints, and the next word is read in the cycle the engine
+       takes the previous update.
+     - ``workload`` and ``make budget`` (segment figures), state word watch
+   * - S9
+     - Nothing in the specification tied the drain to the last sample
+       update, so the gather could read block 31 before its last planes were
+       written.
+     - minor
+     - Already handled: the segment becomes ready to drain only after the
+       update engine is idle. The lane specification now says so.
+     - ``workload`` and ``flat`` drain every segment as soon as it is ready
+   * - S10
+     - The cost of a cycle more a visit was added to figures measured before
+       the change, and visits that end at age 4, or that wait on the update
+       engine, cost more again. The worst segment could pass 10,000 cycles.
+     - serious
+     - Measured: reading at the visit end gave 11,264 cycles and 793 pixels
+       per 1,000 cycles in the workload. The next word is now read in the
+       cycle of the visit's last element, checkpoints come at age 3 and a
+       waiting stage-4 visit stops making them, which gives 9,072 and 962.
+     - ``workload`` (``worst_segment_cycles``, ``pixels_per_kcycle``),
+       ``make budget``

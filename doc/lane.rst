@@ -210,8 +210,9 @@ Visits and sample updates
 -------------------------
 
 A pass visits its blocks in order. The parser reads the state word of the
-next block in the cycle the current visit ends, and the next visit starts one
-cycle later, straight from the SRAM output. At the start of a visit the
+next block in the cycle that decodes the current visit's last element, and
+the next visit starts, straight from the SRAM output, in the cycle the
+current one ends. At the start of a visit the
 parser also registers the summaries that the item selection needs (G, H,
 which coefficient groups are complete and how many refinement bits each chunk
 has), so that no wide reduction of the significance sits in the bit window
@@ -325,39 +326,60 @@ newly significant, sign and pending vectors, B and the three D flags) are
 the word while the visit runs, and every element updates them in the cycle
 it is decoded. The word goes back as follows.
 
-- Read. The read of the next block's word is issued in the cycle the
-  current visit ends (cycle ``E``), or in the first cycle of a pass. The word
-  arrives in cycle ``E + 1``, and the next visit starts in that cycle.
+- Read. A types word or a refinement group changes no transition flag, so
+  in the cycle it is decoded the item table already shows whether any item
+  is left once it is taken, and a B bit of 0 closes the visit. When none is
+  left, the port reads the next block's word in that cycle, the visit ends
+  in the next one (cycle ``E``) and the next visit starts in ``E`` straight
+  from the SRAM output. The same holds in the cycle that describes a
+  visit's first element, for a visit that has no item at all. A transition
+  word can open items, and its codeword decode is kept away from the SRAM
+  pins, so a visit whose last element is a transition word reads the next
+  word in ``E`` and the next visit starts in ``E + 1``. A word read for an
+  element that is not taken in that cycle is dropped and read again. The
+  first visit of a pass reads in the pass's first cycle. No word is read
+  ahead at age 4.
 - Checkpoint. While a visit runs, it writes its word back from the visit
-  registers at age 4, whether or not an element changed it. The write data
-  is also the word that the rest of the visit works on, so a checkpoint is a
-  read through a bypass as well as a write-back, and the age restarts. Stage
-  4 writes the word unfolded here (newly significant and refinement bits
-  still in their own vector).
-- Last write-back. When the visit ends with a change since its last read or
-  checkpoint (in stage 4, whenever the newly significant or pending vector
-  is not zero, because the fold at the end of the plane changes them), the
-  word goes back in cycle ``E + 1`` if the age in cycle ``E`` is 3 or less,
-  while the port reads the next block in cycle ``E``. The visit registers
-  still hold the old block in ``E + 1``, because the new visit loads them at
-  the end of that cycle. Otherwise, and when the pass has no next block,
-  the word goes back in cycle ``E`` and the next read follows in ``E + 1``.
-  Stage 4 folds the plane here, as before: the newly significant bits join
-  the significance, and the plane bits are sent to the samples or kept in
-  the pending vector.
-- Port for the checkpoint. In the cycle before a checkpoint (age 3) the
-  store starts no sample read-modify-write, so the write half of one cannot
-  hold the port when the checkpoint falls due. The same holds in the cycle
-  ``E`` of a visit end that leaves its last write-back to ``E + 1``. Clearing
+  registers at age 3, or at age 4 when the write half of a sample
+  read-modify-write holds the port at age 3, whether or not an element
+  changed it. The write data is also the word that the rest of the visit
+  works on, so a checkpoint is a read through a bypass as well as a
+  write-back, and the age restarts. Stage 4 writes the word unfolded here
+  (newly significant and refinement bits still in their own vector). There
+  is no checkpoint in a cycle that reads ahead.
+- Last write-back. A visit that ends with a change since its last read or
+  checkpoint writes its word back in ``E`` when the next word was read
+  ahead, and the age is then at most 4. Otherwise the port reads the next
+  word in ``E`` and the write-back follows in ``E + 1``, when the visit
+  registers still hold the old block, because the new visit loads them at
+  the end of that cycle. At age 4, and when the pass has no next block, the
+  write-back goes in ``E`` and the next read follows. In stage 4 the word
+  changes whenever the newly significant or pending vector is not zero,
+  because the last write-back folds the plane: the newly significant bits
+  join the significance, and the plane bits are sent to the samples or kept
+  in the pending vector.
+- Stage-4 wait. A stage-4 visit whose plane bits must wait for the update
+  engine writes its folded word at once, and holds no change from then on,
+  so it makes no more checkpoints and the engine has the port until the
+  visit ends. In the cycle the engine takes the previous update, the port
+  reads the next block's word.
+- Port. A visit ends, and a read is issued, only in a cycle in which the
+  write half of a sample read-modify-write does not hold the port, and the
+  age goes on counting while it waits. In the cycle before a checkpoint
+  falls due at age 4 the store starts no sample read-modify-write, so the
+  write half of one cannot hold the port then. Neither can it in the cycle
+  after a read, because a read keeps the store from starting one. Clearing
   and the drain never overlap a pass.
 
 No word is read while an update of it is in flight, so the state words need
 no forwarding beyond the checkpoint's own bypass. A pass visits each block
-once, so the read at a visit end is always of another block. A new pass, and
-the flush, start only after the last visit of the previous pass has ended
-and its last write-back has been issued. With a single block, the next
-pass's read therefore comes at least one cycle after that write-back. The
-flush reads words without changing them and writes no state word.
+once, so a read ahead or at a visit end is always of another block. A new
+pass, and the flush, start only after the last visit of the previous pass
+has ended and its last write-back has been issued, so with a single block
+the next pass's read comes at least one cycle after that write-back. The
+flush reads words without changing them and writes no state word. A segment
+becomes ready to drain only when the update engine has written its last
+sample word.
 
 The SRAM port serves, in each cycle, the first of these that asks for it:
 
@@ -377,47 +399,49 @@ The SRAM port serves, in each cycle, the first of these that asks for it:
      - drain read
      - 8 a block, after the decode
    * - 4
-     - state word: checkpoint, last write-back, visit read, flush read
+     - state word: last write-back, checkpoint, read of the next visit's
+       word, flush read
      - 1 each
    * - 5
      - DC value write
      - 1 a block, in the DC stage
    * - 6
-     - read half of a sample read-modify-write (not at age 3 or in a cycle
-       ``E`` with a write-back left to ``E + 1``)
+     - read half of a sample read-modify-write (not at age 3, and not in a
+       cycle with a state word access)
      - 1
 
 A sample update reads a sample word, merges the plane bits on the SRAM
 output and writes it back in the next cycle, so sample words are always
 written one cycle after their read. The update engine takes one block at a
-time and the parser waits at the next stage-4 update while one is in
-progress.
+time.
 
-An example. Block 5 has a stage-2 visit with six elements after block 4's
-visit ends in cycle 100. The port reads block 5 in cycle 100, and in cycle
-101 writes block 4 back while block 5's visit starts. Cycle 102 describes
-the first element, and the elements are decoded in cycles 103 to 108. The
-checkpoints come in cycles 104 (age 4 from the read) and 108, and the store
-starts no sample read-modify-write in cycles 103 and 107. The visit ends in
-cycle 109 with age 1, so the port reads block 6 in cycle 109, and block 5's
-last write-back goes in cycle 110.
+An example. Block 5 has a stage-2 visit with six elements, and block 4's
+last element is decoded in cycle 99. The port reads block 5 in cycle 99,
+and in cycle 100 block 4's visit ends and writes its word back while block
+5's visit starts. Cycle 101 describes the first element, and the elements
+are decoded in cycles 102 to 107. The checkpoints come in cycles 102 (age 3
+from the read) and 105, and the element of cycle 107 is the last, so the
+port reads block 6 in cycle 107. Block 5's visit ends in cycle 108 with age
+3 and writes its word back in that cycle, while block 6's visit starts.
 
-A visit now costs one cycle more than before, because the next word is read
-at the visit end and not fetched ahead. That is about 1,000 cycles on a
-budget segment. The checkpoints and the blocked starts leave the sample
-updates one read-modify-write in four cycles while a long visit runs. The
-measured figures for the worst segment and the throughput are given under
-results below.
+A visit keeps the length it had when the word was fetched ahead: a cycle to
+end and start, a cycle to describe the first element, and one cycle an
+element. The checkpoints take one port cycle in three while a long visit
+runs, so the sample updates get one read-modify-write in three cycles then,
+against one in two before. The figures for the worst segment and the
+throughput are given under results below.
 
 The bench checks this in every run. A watch bound into each lane
 (``tb/idc_tb_state_watch.sv``, built by ``tests/run_bench.sh``) follows the
 store port and the visit registers. It fails the run when a state word is
-written more than four cycles after its last read or write, when a visit
-holds a changed word at age 4 or more without writing it, when a visit ends
-with a change that is not written in that cycle or the next, and when a word
-is read while a change of it is still held. It prints the longest read to
-write-back of the run as ``FIGURE state_word_cycles``, and ``make signoff``
-fails when the workload's figure is above four.
+written more than four cycles after its last read or write, when a write is
+refused by the port, when a visit starts with a word other than the one the
+SRAM holds, when a visit holds a changed word at age 4 or more without
+writing it, when a visit ends with a change that is not written in that
+cycle or the next, and when a word is read while a change of it is still
+held. It prints the longest read to write-back of the run as ``FIGURE
+state_word_cycles``, and ``make signoff`` fails when the workload's figure
+is above four.
 
 Drain
 -----
@@ -442,20 +466,36 @@ segments, which shows that it sees state left over from an earlier segment.
    :header-rows: 1
 
    * - run
-     - result
+     - release 1.0
+     - state words by age 4, read at the visit end
+     - state words by age 4, read ahead
    * - ``make`` (28 segments: lossless 12, 10, 8 and 1 bit, signed, flat,
        random code options, SegByteLimit with and without fill, DCStop,
        BitPlaneStop with each StageStop, empty and cut segments)
-     - 28 passed, 0 failed, worst 8,636 cycles
+     - 28 passed, worst 8,636 cycles
+     - 28 passed, worst 11,311 cycles
+     - 28 passed, worst 9,241 cycles
    * - ``make budget`` (24 segments of 12-bit images at 5.8 to 6.7 bits a
        pixel, one record at a time)
      - 24 passed, worst 8,726 cycles
+     - 24 passed, worst 11,485 cycles
+     - 24 passed, worst 9,317 cycles
+   * - top-level ``workload`` run, four lanes
+     - 1,006 pixels per 1,000 cycles, worst segment 8,579 cycles
+     - 793 and 11,264
+     - 962 and 9,072
 
 The budget figure includes the 256-cycle clear. A lane's period is its decode
-plus the drain of its 32 blocks, about 9,200 cycles at the budget rate, which
-is inside the 10,240 cycles that eight lanes need for 1.6 pixels a cycle. The
-first cycle of each visit, which carries no element, accounts for about 1,000
-of these cycles.
+plus the drain of its 32 blocks. The middle column is the first design of the
+state word path, which read the next word only as a visit ended and wrote
+back at age 4. Each visit took a cycle more, a visit with a single element
+ended at age 4 and then took a second one, and the sample updates got one
+read-modify-write in four cycles while a visit ran. Over the 24 budget
+segments the passes took 236,794 cycles against 179,899, of which 40,631
+went between visits and 17,256 to stage-4 visits waiting for the update
+engine. Reading ahead, checkpoints at age 3 and the folded write at the
+start of a stage-4 wait bring this to 191,500 cycles. The records in
+``runs/`` give both attempts.
 
 Synthesis of the lane at the slow corner (952 ps clock, 30 ps uncertainty,
 200 ps at the ports) gives the figures below. Each submodule was also

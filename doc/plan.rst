@@ -96,10 +96,10 @@ The lane section of this specification gives the storage layout and the
 pipeline.
 
 Each block has one state word with its significance and sign bits. The lane
-reads it when the block's visit starts and works on it in registers, and the
-visit writes it back every fourth cycle and at its end, so no word is held
-more than four cycles from its read, or its last write-back, to its next
-write-back. Each of these write-backs also serves as a read through a bypass
+reads it as the previous visit ends and works on it in registers, and the
+visit writes it back every third cycle (fourth, when a sample update holds
+the port) and at its end, so no word is held more than four cycles from its
+read, or its last write-back, to its next write-back. Each of these write-backs also serves as a read through a bypass
 for the rest of the visit. A pass visits each block once and starts only
 after the previous pass's last write-back, so no other read can meet a word
 whose update is in flight. The lane section gives the port schedule.
@@ -215,8 +215,9 @@ block is built with ``LANES`` = 4.
 
 Four lanes cost throughput. Each lane takes about 9,200 cycles a segment with
 its zero pass and drain, so four lanes decode about 4 x 2,048 / 9,200 = 0.89
-pixels a cycle, and the workload run measures 1,006 pixels per 1,000 cycles
-against the 1,600 that the specification asks for. Meeting both the size and
+pixels a cycle, and the workload run measures 962 pixels per 1,000 cycles
+(1,006 in release 1.0, before the state word path changed) against the 1,600
+that the specification asks for. Meeting both the size and
 the throughput would need eight lanes of about 7,000 cells each, so the
 throughput goal stays open. The lane count record in the run records gives
 the runs behind these figures.

@@ -72,6 +72,7 @@ module idc_lane
   logic [63:0]  update_above;
   logic [63:0]  update_sign;
   logic         update_idle;
+  logic         update_waiting;
   logic         clear_start;
   logic         clearing;
   logic         dc_write;
@@ -197,6 +198,7 @@ module idc_lane
     .ctx_read_data   (ctx_read_data),
     .update_valid    (update_valid),
     .update_ready    (update_ready),
+    .update_waiting  (update_waiting),
     .update_block    (update_block),
     .update_plane    (update_plane),
     .update_bits     (update_bits),
@@ -229,6 +231,7 @@ module idc_lane
     .ctx_read_data   (ctx_read_data),
     .update_valid    (update_valid),
     .update_ready    (update_ready),
+    .update_waiting  (update_waiting),
     .update_block    (update_block),
     .update_plane    (update_plane),
     .update_bits     (update_bits),

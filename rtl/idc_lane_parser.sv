@@ -32,6 +32,7 @@ module idc_lane_parser (
 
   output logic         update_valid,
   input  logic         update_ready,
+  input  logic         update_waiting,
   output logic [4:0]   update_block,
   output logic [4:0]   update_plane,
   output logic [63:0]  update_bits,
@@ -206,6 +207,7 @@ module idc_lane_parser (
   logic        dirty;
   logic        had_fresh;
   logic        stored_fresh;
+  logic        final_done;
   logic [2:0]  age;
   logic        retire;
 
@@ -408,46 +410,54 @@ module idc_lane_parser (
     end
   end
 
-  // items left in the visit, in stream order
-  logic [15:0] item_enable;
-  always_comb begin
+  // items left in the visit, in stream order, for the given transition flags
+  function automatic logic [15:0] open_items(logic b, logic [2:0] d, logic [2:0] g, logic [11:0] h);
     logic [2:0] families;
     families = '0;
-    item_enable = '0;
+    open_items = '0;
     case (1'b1)
       in_stage[1]: begin
-        item_enable[0] = parents_open;
+        open_items[0] = parents_open;
       end
       in_stage[2]: begin
-        item_enable[0] = !tran_b_after;
+        open_items[0] = !b;
         for (int i = 0; i < 3; i++) begin
-          families[i] = !tran_d_after[i] && (i == 2 || plane_at_least[1]);
+          families[i] = !d[i] && (i == 2 || plane_at_least[1]);
         end
-        item_enable[1] = tran_b_after && (families != 0);
+        open_items[1] = b && (families != 0);
         for (int i = 0; i < 3; i++) begin
-          item_enable[2 + i] = tran_b_after && tran_d_after[i] && active[4 + 4 * i]
-                               && !group_full[1 + i];
+          open_items[2 + i] = b && d[i] && active[4 + 4 * i]
+                              && !group_full[1 + i];
         end
       end
       in_stage[3]: begin
         for (int i = 0; i < 3; i++) begin
-          families[i] = tran_d_after[i] && !tran_g_after[i] && active[16 + 16 * i];
+          families[i] = d[i] && !g[i] && active[16 + 16 * i];
         end
-        item_enable[0] = families != 0;
+        open_items[0] = families != 0;
         for (int i = 0; i < 3; i++) begin
-          item_enable[1 + i] = tran_g_after[i] && active[16 + 16 * i]
-                               && (tran_h_after[4 * i +: 4] != 4'hf);
+          open_items[1 + i] = g[i] && active[16 + 16 * i]
+                              && (h[4 * i +: 4] != 4'hf);
           for (int k = 0; k < 4; k++) begin
-            item_enable[4 + 4 * i + k] = tran_g_after[i] && active[16 + 16 * i]
-                                         && tran_h_after[4 * i + k]
-                                         && !group_full[4 + 4 * i + k];
+            open_items[4 + 4 * i + k] = g[i] && active[16 + 16 * i]
+                                        && h[4 * i + k]
+                                        && !group_full[4 + 4 * i + k];
           end
         end
       end
       default: begin
-        for (int c = 0; c < 4; c++) item_enable[c] = chunk_size[c] != 0;
+        for (int c = 0; c < 4; c++) open_items[c] = chunk_size[c] != 0;
       end
     endcase
+  endfunction
+
+  // The items as they stand before this cycle's element, and after it. Only the first reaches
+  // the read of the next state word, so that the codeword decode stays off the SRAM pins.
+  logic [15:0] item_enable;
+  logic [15:0] enable_now;
+  always_comb begin
+    item_enable = open_items(tran_b_after, tran_d_after, tran_g_after, tran_h_after);
+    enable_now  = open_items(visit_tran_b, visit_tran_d, visit_tran_g, visit_tran_h);
   end
 
   // next element: the first open item, with its option as it will stand
@@ -696,48 +706,83 @@ module idc_lane_parser (
     end
   end
 
-  // State word port. A visit writes its word back at age 4 (cycles since its read or last
-  // write-back), and its last write-back goes either in its end cycle or, while the port reads the
-  // next block's word, in the cycle after, when the visit registers still hold the old block.
+  // State word port. A visit writes its word back by age 4 (cycles since its read or last
+  // write-back). The next block's word is read in the cycle of the visit's last element when that
+  // element closes the visit, so that the next visit starts as this one ends; otherwise it is read
+  // in the end cycle, and the last write-back follows in the next cycle, when the visit registers
+  // still hold the old block.
   logic want_fetch;
   logic flush_read;
   logic need_final;
   logic end_write;
   logic checkpoint;
   logic fetch_issue;
+  logic fetch_ahead;
+  logic waiting;
+  logic wait_write;
   logic final_format;
   assign want_fetch = (phase == PHASE_PASS) && fetch_state == 2'd0 && fetch_block < blocks && !truncated;
   assign flush_read = (phase == PHASE_FLUSH) && flush_state == 2'd1;
 
   // stage 4 changes the word at the end of the plane whenever the fold moves a bit
   always_comb begin
-    if (stage == 3'd4) begin
+    if (final_done) begin
+      need_final = 1'b0;
+    end else if (stage == 3'd4) begin
       need_final = dirty || had_fresh || stored_fresh || pend != 0 || (!merge_now && fresh != 0);
     end else begin
       need_final = dirty;
     end
   end
 
-  assign visit_start = (phase == PHASE_PASS) && !visiting && fetch_state == 2'd1 && !truncated;
+  // A stage-4 visit whose plane bits wait for the update engine writes its folded word at once
+  // and then holds nothing, so the engine gets the port to itself until the visit ends.
+  assign waiting    = visiting && element_ready && !have_item && stage == 3'd4 && merge_now && update_valid;
+  assign wait_write = waiting && need_final && ctx_grant;
+
+  assign visit_start = (phase == PHASE_PASS) && (!visiting || visit_end) && fetch_state == 2'd1 && !truncated;
   assign element_fire = (phase == PHASE_PASS) && fits;
   assign element_cut  = (phase == PHASE_PASS) && cut;
   assign visit_end = (phase == PHASE_PASS) && visiting && element_ready && !have_item && ctx_grant
                      && !(stage == 3'd4 && merge_now && update_valid);
   assign end_write   = visit_end && need_final && (age >= 3'd4 || !want_fetch);
-  assign checkpoint  = visiting && !visit_end && age >= 3'd4 && ctx_grant;
-  assign fetch_issue = want_fetch && ctx_grant && !retire && !end_write && !checkpoint
-                       && (!visiting || visit_end);
+  assign checkpoint  = visiting && !visit_end && !waiting && ctx_grant
+                       && (age >= 3'd4 || (age == 3'd3 && !fetch_ahead));
+
+  // The visit ends in the next cycle when it has no item left once the element now decoded is
+  // taken, or, in the cycle that describes its first element, has no item at all. A transition
+  // word may open items, so it is never taken for the last.
+  logic [15:0] item_bit;
+  logic        last_element;
+  assign item_bit = 16'd1 << item;
+  always_comb begin
+    if (!element_ready) begin
+      last_element = (enable_now & ~item_done) == 0;
+    end else if (!have_item || need_option) begin
+      last_element = 1'b0;
+    end else if (item_type == ITEM_RAW) begin
+      last_element = !window[63];
+    end else if (item_type == ITEM_TRAN) begin
+      last_element = 1'b0;
+    end else begin
+      last_element = (enable_now & ~item_done & ~item_bit) == 0;
+    end
+  end
+  assign fetch_ahead = (visiting && last_element && age <= 3'd3 && !(stage == 3'd4 && merge_now && update_valid))
+                       || (waiting && update_ready);
+  assign fetch_issue = want_fetch && ctx_grant && !retire && !end_write && !wait_write && !checkpoint
+                       && (!visiting || visit_end || fetch_ahead);
 
   // no sample read-modify-write may start the cycle before a checkpoint, whose write half would
   // otherwise hold the port
-  assign ctx_reserve = visiting && age == 3'd3;
+  assign ctx_reserve = visiting && age == 3'd3 && !waiting;
 
   always_comb begin
     ctx_read     = 1'b0;
     ctx_write    = 1'b0;
     ctx_block    = '0;
     final_format = 1'b0;
-    if (retire || end_write) begin
+    if (retire || end_write || wait_write) begin
       ctx_write    = 1'b1;
       ctx_block    = block;
       final_format = 1'b1;
@@ -773,7 +818,7 @@ module idc_lane_parser (
     end
     if (visit_start) begin
       age <= 3'd2;
-    end else if (checkpoint) begin
+    end else if (checkpoint || wait_write) begin
       age <= 3'd1;
     end else if (age != 3'd7) begin
       age <= age + 3'd1;
@@ -1114,10 +1159,13 @@ module idc_lane_parser (
         end
 
         PHASE_PASS: begin
-          // read of the next visit's state word
+          // read of the next visit's state word; a word read ahead of an element that was not
+          // taken, or that did not close the visit, is dropped and read again
           if (fetch_issue) begin
             fetch_state   <= 2'd1;
             fetched_block <= fetch_block[4:0];
+          end else if (fetch_state == 2'd1 && !visit_start) begin
+            fetch_state <= 2'd0;
           end
 
           // a checkpoint is a read of the word through the bypass as well, so the changes
@@ -1126,6 +1174,7 @@ module idc_lane_parser (
             dirty        <= 1'b0;
             stored_fresh <= stored_fresh || fresh != 0;
           end
+          if (wait_write) final_done <= 1'b1;
 
           if (fits || cut) begin
             if (cut) begin
@@ -1211,6 +1260,7 @@ module idc_lane_parser (
             visit_tran_h <= group_flags(ctx_read_data[63:0]);
             dirty       <= 1'b0;
             stored_fresh <= 1'b0;
+            final_done   <= 1'b0;
             item_done   <= '0;
             fetch_state <= 2'd0;
             fetch_block <= next_needed;

@@ -16,6 +16,7 @@ module idc_lane_store (
   // sample updates, one block and one plane each
   input  logic         update_valid,
   output logic         update_ready,
+  output logic         update_waiting,
   input  logic [4:0]   update_block,
   input  logic [4:0]   update_plane,
   input  logic [63:0]  update_bits,
@@ -157,6 +158,7 @@ module idc_lane_store (
                      && !draining && !clearing && !dc_write;
   assign finish        = busy && !any_needed && !write_phase;
   assign update_ready  = finish && !from_dc;
+  assign update_waiting = busy && any_needed && !write_phase;
   assign update_idle   = !busy && dc_pending == 0;
   assign dc_bits_ready = dc_pending == 0;
   assign clear_last    = {clear_blocks[4:0], 3'd0} - 8'd1;

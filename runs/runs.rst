@@ -68,3 +68,5 @@ Records:
 - ``bench_closure.rst``: the state word watch and the bench's other
   watches, and the tests that answer the mutant survivors.
 - ``release.rst``: ``make signoff`` on a clean checkout of release 1.0.
+- ``state_word.rst``: the two designs of the lane's state word path for
+  the four cycles from read to write-back, their cycle counts and cost.

@@ -25,6 +25,8 @@ module idc_tb_state_watch (
   longint owed_cycle [32];
   longint sync_cycle [32];
   longint cycle = 0;
+  bit was_visiting = 1'b0;
+  logic [4:0] last_block;
 
   initial lanes_watched++;
 
@@ -39,6 +41,15 @@ module idc_tb_state_watch (
         sync_cycle[word] = cycle;
       end
     end else begin
+      // a visit starts with the word that the SRAM holds
+      if (visiting && (!was_visiting || visit_block != last_block)) begin
+        assert (visit_word == stored[visit_block])
+          else $error("%m: state word %0d starts its visit at clk cycle %0d with a word that the SRAM does not hold",
+                      visit_block, cycle);
+      end
+      was_visiting = visiting;
+      last_block = visit_block;
+
       // Changes of the visited word must reach the SRAM by age 4. Stage 4 holds refinement bits
       // that the fold sends to the samples, so its copy holds a change only where neither the
       // copy nor its fold equals the stored word.

@@ -43,11 +43,29 @@ open(path, "w").write(text.replace(os.environ["BEFORE"], os.environ["AFTER"]))
   fi
 }
 
-# the next block's fetch may pick the block still being visited, whose word is held
+# the next block's read may pick the block still being visited, whose change is in flight
 check state_word rtl/idc_lane_parser.sv \
   "if (visit_needed[j] && 6'(j) > fetch_block) next_needed = 6'(j);" \
   "if (visit_needed[j] && 6'(j) >= fetch_block) next_needed = 6'(j);" \
-  "workload lossless" "while its read at cycle"
+  "workload lossless" "while a change of it is still in flight"
+
+# a visit that ends at age 4 leaves its last write-back to the next cycle, at age 5
+check late_write_back rtl/idc_lane_parser.sv \
+  "assign end_write   = visit_end && need_final && (age >= 3'd4 || !want_fetch);" \
+  "assign end_write   = visit_end && need_final && (age >= 3'd5 || !want_fetch);" \
+  "workload lossless" "cycles after its read or write-back"
+
+# a word read ahead of an element that was not taken is kept for a later visit start
+check stale_read rtl/idc_lane_parser.sv \
+  "end else if (fetch_state == 2'd1 && !visit_start) begin" \
+  "end else if (1'b0) begin" \
+  "workload lossless" "with a word that the SRAM does not hold"
+
+# a visit of stages 1 to 3 never writes back its last change
+check lost_write_back rtl/idc_lane_parser.sv \
+  "      need_final = dirty;" \
+  "      need_final = 1'b0;" \
+  "workload lossless" "with a change that was not written back"
 
 # the ring node withdraws its register request without waiting for the acknowledge
 check request rtl/idc_ring_node.sv \
