@@ -239,9 +239,12 @@ Placement
 Before global placement every switching port gets a buffer, and the output
 queue is fenced into the spine's south end (see "Clock tree, routing and
 hand-off"). The cells take only about a fifth of the free area (21.6% at
-global placement), so global placement aims at a local density of 0.8. The
+global placement), so global placement aims at a local density of 0.75. The
 cells then pack around the macros that they serve, and the paths between the
-lanes, the dispatcher and the segment buffers stay short. On the first
+lanes, the dispatcher and the segment buffers stay short. Release 1.0 placed
+at 0.8; with the lane of release 1.1 that left one global route edge over
+its capacity at the north end of lane 2's store channel (run record "State
+word release: placement and route"). On the first
 synthesized netlist the default of 0.6 let the lanes' logic spread into the
 band store's spine, and the worst path crossed the die four times through 45
 repeaters (run record "Placement of the synthesized netlist"). Placement is

@@ -125,9 +125,11 @@ puts "output region [ord::dbu_to_microns $west] to [ord::dbu_to_microns $east] u
 
 # Global placement
 # Cells fill about 30% of the free area on average. A target density of
-# 0.8 packs them around their macros, which shortens the lane, dispatcher and
-# segment buffer paths that run between the walls.
-global_placement -timing_driven -skip_io -density 0.8
+# 0.75 packs them around their macros, which shortens the lane, dispatcher and
+# segment buffer paths that run between the walls. At 0.8 the logic of lane 2
+# packed at the north end of its store's pin channel, beside segment buffer 1,
+# and the route stage's global route left an edge there over its capacity.
+global_placement -timing_driven -skip_io -density 0.75
 
 # Repair
 estimate_parasitics -placement
