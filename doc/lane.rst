@@ -545,10 +545,18 @@ within them. The largest are the visit registers and the state word buffer
 and the merge of the sample update, which selects the plane bits of up to
 twelve entries out of the 64-bit vectors.
 
-The empty first cycle of a visit costs about 1,000 cycles on a budget segment.
-It could be saved by describing the first element from the prefetched state
-word, but that puts the significance summaries of a whole block in front of the
-element registers, which we have not timed.
+The empty first cycle of a visit costs about 1,400 cycles on a budget segment
+(33,535 visits over the 24 segments). It could be saved by describing the
+first element from the state word as it leaves the SRAM, but that puts the
+significance summaries of a whole block behind the SRAM's output, in front of
+the element registers, which we have not timed.
+
+A visit whose last element is a transition word still reads the next word in
+its end cycle and costs one cycle more, because the transition word's decode
+is kept off the SRAM pins. The checkpoints leave the sample updates one
+read-modify-write in three cycles while a long visit runs, and a stage-4 visit
+that waits for the engine still waits longer than in release 1.0 (38,417
+against 29,592 cycles over the 24 budget segments).
 
 On a stream that the encoder cannot produce (a G or H flag set with no
 coefficient following it), the derived flags can differ from the reference

@@ -155,6 +155,31 @@ the hand-off views and sign-off all read the layout after the ECO. At commit
 1aae34c the stage changed 109 cells and rerouted 212 nets with no router
 violation.
 
+Final reports against sign-off
+------------------------------
+
+The final reports time the layout on the parasitics of the router's own
+extraction, while sign-off extracts the same layout with OpenRCX. On the
+release 1.0 layout the router's extraction puts 27% more capacitance on nets
+under 0.5 fF and 19% more on nets of 0.5 to 2 fF, and 2% more on nets above
+10 fF. Each gate of a long path is then 0.3 to 2 ps slower, and the worst
+``func`` path at SS (``skip_bits`` to ``window[55]`` in lane 1) read +19.7 ps
+in the final report against +33.9 ps at sign-off. Register paths under 100 ps
+of slack came out a median 12 ps worse, paths into the SRAMs 8 ps and paths
+out of them 2.5 ps. The clock tree reads about 18 ps early on the lighter
+trunk wires, but launch and capture share it, so the skew hardly moves.
+Timed by sign-off's own STA with the router's SPEF in place of sign-off's,
+the layout gives +19.7 ps, and with sign-off's SPEF +33.9 ps, so the
+parasitics account for the whole gap. The libraries, the SRAM derate, the
+order of the SDC and the SPEF, and the clock reference of the port budgets
+move the worst slack by 0.1 ps or less. Apart from the wires, the router
+counts an output delay from its reference register's early clock arrival,
+and sign-off from the late one with no pessimism removal, so the output
+ports read about 44 ps tighter in the final report. That matters only in
+``shift``, whose worst path ends at ``scan_out[0]``. The final reports are
+therefore the more pessimistic, and sign-off's figures are the ones the
+README gives. The comparison is recorded in ``runs/report_gap.rst``.
+
 GDS
 ---
 

@@ -70,3 +70,7 @@ Records:
 - ``release.rst``: ``make signoff`` on a clean checkout of release 1.0.
 - ``state_word.rst``: the two designs of the lane's state word path for
   the four cycles from read to write-back, their cycle counts and cost.
+- ``release_1_1.rst``: the route stage's overflow at lane 2's store channel
+  with the new lane, the three changes tried and the density that closed it.
+- ``report_gap.rst``: why the flow's final report reads setup at SS 14 ps
+  below sign-off on the release 1.0 layout.
