@@ -74,8 +74,12 @@ These assertions hold in every run:
 The sign-off bench sees only the ports, so three watches on internal signals
 are bound in by ``tests/run_bench.sh`` alone:
 
-- the state word watch in each lane (see the lane section on state-word
-  latency), which also prints ``FIGURE state_word_cycles``,
+- the state word watch in each lane (see the lane section on the state
+  word path), which fails a write-back more than four cycles after the
+  word's last read or write-back, a change held past age 4 or lost at a
+  visit end, a visit that starts with a word the SRAM does not hold and a
+  read of a word whose change is in flight, and prints ``FIGURE
+  state_word_cycles``,
 - the record watch in each lane, which fails when the dispatcher offers a
   record while the lane's waiting slot is full,
 - the request watch on the ring node's two requests to ``clk``, which fails
@@ -83,7 +87,11 @@ are bound in by ``tests/run_bench.sh`` alone:
   acknowledge is still high.
 
 ``tests/watch_selfcheck.sh`` breaks one line of the RTL in a scratch copy for
-each watch and expects that watch's message in the runs it names.
+each case and expects that watch's message in the runs it names. The state
+word watch has four cases: the next read picks the block still in its
+visit, a last write-back left to the cycle after a visit end at age 4, a
+word read ahead of an element that was not taken kept for a later visit, and
+a last write-back that never comes.
 
 Running the bench
 -----------------
@@ -545,8 +553,49 @@ reads words 1 to 7 of each block (``rtl/idc_lane_store.sv`` lines 180 and
 272), never word 0, and the next segment zeroes the store before its first
 visit (``PHASE_CLEAR``, line 886).
 
-The four arguments were written from the RTL and were not checked with a
-formal tool. For mutants 25 and 104 the sources were copied with the mutant
+``tests/mutant_proofs.sh`` then tried to prove each of the four equivalent
+to the unmutated RTL with the equivalence tool, at the smallest level that
+holds the claim. It writes the mutant into a scratch copy by replacing one
+line of text, as the sign-off's mutated netlist has it, synthesizes the
+unmutated level once, proves that netlist equal to the unmutated RTL, and
+then proves the mutated RTL equal to the same netlist. Both designs start
+from one cycle of ``rst_n`` low, and registers without a reset power up
+free. A proof that runs out of its wall-clock budget (exit 2) counts as
+undecided, and only exit 0 counts as proved. The run below was made on the
+RTL of release 1.0 (commit 44a59d2), on four threads, in 10 minutes 23 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - level
+     - result
+   * - 0
+     - the dispatcher with one lane behind it as lane 2, the other lanes'
+       handshake inputs free (``tests/mutant_proofs/idc_proof_dispatch_lane.sv``)
+     - undecided: no answer within 180 s, nor within 600 s in a trial
+   * - 1
+     - ``idc_lane_parser``
+     - proved, in 6 s
+   * - 23
+     - ``idc_lane_parser``
+     - undecided: no answer within 180 s, nor within 900 s in a trial; an
+       open model checker on a miter of the two parsers found no difference
+       within 16 frames
+   * - 26
+     - ``idc_lane_parser``
+     - not equivalent at the parser's ports: after a cut, bit 0 of the
+       state word written back differs. The argument above is about the
+       block, where the store and the drain never read that bit, and no
+       level that the tool can take holds the SRAM's contents.
+   * - 25 (killed by ``flat``)
+     - ``idc_lane_parser``
+     - not proved: a difference on ``take[1]`` in 30 s, as a check must
+
+The bench, with mutants 0, 23 and 26 each written into all four lanes,
+passes all twelve runs, so none of the three has a killing test. They stay
+survivors, argued in prose above and listed as open in the README. The
+mutant draw of release 1.1 is described under its sign-off run. For mutants 25 and 104 the sources were copied with the mutant
 written in by hand (for 25 into lane 3 alone) and built with the two bench
 files of the design description, without our watches. ``flat`` and ``ring``
 failed there as described above, and pass on the RTL as it is.
