@@ -44,8 +44,8 @@ the end cycle and the next read a further one. The blocked starts and the
 checkpoints left the update engine one read-modify-write in four cycles,
 also while a stage-4 visit waited on it, which cost 17,256 cycles more.
 
-Second design (commit of this record)
--------------------------------------
+Second design (commit 1b6c15b)
+------------------------------
 
 - The next word is read in the cycle that decodes the visit's last element,
   so the next visit starts as this one ends, as before. The last element is
@@ -90,4 +90,18 @@ Both designs were checked by the state word watch in every bench run.
 ``tests/watch_selfcheck.sh`` breaks the second design in four ways (the next
 read picks the block in its visit, a last write-back left to the cycle after
 an end at age 4, a word read ahead kept for a later visit, a lost last
-write-back), and the watch must fail each.
+write-back), and the watch must fail each. Its run at commit 1b6c15b:
+
+::
+
+    state_word: caught (lossless.log workload.log )
+    late_write_back: caught (lossless.log workload.log )
+    stale_read: caught (lossless.log )
+    lost_write_back: caught (lossless.log workload.log )
+    request: caught (ring.log )
+    record: caught (backtoback.log workload.log )
+    every watch caught its broken design
+
+``make signoff`` now fails when the workload's ``FIGURE state_word_cycles``
+is above four or missing. The same test on the logs of release 1.0's bench
+printed ``FIGURE state_word_cycles 35`` and failed, as it must.
