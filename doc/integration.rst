@@ -360,8 +360,10 @@ hold at FF, ``s_axis_tdata[82]`` to ``u_dispatcher.stage_data[82]`` not read +19
 
 The stream inputs, which missed hold at FF in run S before the ECO, now meet
 it. The hand-off sessions read the ``func`` setup slack at SS about 14 ps
-below sign-off, as the layout's own final report does. We have not traced
-that difference.
+below sign-off, as the layout's own final report does. The router's own
+extraction loads short nets more than sign-off's does, which accounts for
+the whole difference (see the layout document, "Final reports against
+sign-off").
 
 Not run: the model comparison at TT, a timing model of the ``shift`` mode
 and the delay of the ring links at the top.
@@ -379,3 +381,12 @@ four-lane block", on the layout before the output fence took in the queue's
 logic and before the hold ECO. R is ``make signoff`` on a clean checkout of
 commit de1fc5f (release 1.0), whose layout equals that of H byte for byte, in
 the run record "Sign-off of release 1.0". The block's drop is taken from R.
+
+Release 1.1 changed the lanes' state word path and the placement density,
+so its layout differs from that of H. ``make signoff`` on a clean checkout
+of release 1.1 rebuilt every view with the same scripts, and ``make
+handoff``'s own checks passed there: each stand-alone SDC read back without
+a warning and timed as its source, and the models compared with the block
+port by port. The tables above were not regenerated from those views, so
+their figures are those of release 1.0's layout, and the block's drop of
+release 1.1 is given in the README.

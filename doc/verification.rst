@@ -594,8 +594,17 @@ RTL of release 1.0 (commit 44a59d2), on four threads, in 10 minutes 23 s.
 
 The bench, with mutants 0, 23 and 26 each written into all four lanes,
 passes all twelve runs, so none of the three has a killing test. They stay
-survivors, argued in prose above and listed as open in the README. The
-mutant draw of release 1.1 is described under its sign-off run. For mutants 25 and 104 the sources were copied with the mutant
+survivors, argued in prose above and listed as open in the README.
+
+The release run of release 1.1 (commit b28c9ca, run record "State word
+release: placement and route") drew the same four survivors in the
+all-modules draw, 26 of 30 caught, and caught 18 of 20 in control logic.
+Its two control survivors are 90, ``u_dispatcher.free_write[2]`` inverted,
+which ``workload`` caught in release 1.0 before the lanes' timing moved, and
+100, the parser's ``stored_fresh`` flag inverted at a checkpoint, which
+decides whether a stage-4 visit still owes its folded write-back. No test
+kills either yet, and they are listed as open. Coverage in that run was
+99.5% of lines and 98.6% of branches, and the twelve runs took 59 s. For mutants 25 and 104 the sources were copied with the mutant
 written in by hand (for 25 into lane 3 alone) and built with the two bench
 files of the design description, without our watches. ``flat`` and ``ring``
 failed there as described above, and pass on the RTL as it is.

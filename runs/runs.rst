@@ -28,6 +28,7 @@ current_rtl         routed, hand-off   +25.6     0          +3.4     15 edges   
 four_lanes          sign-off           +42.9     0          -3.15    161 edges     0     183,713
 global_route        routed             +10.5     0          +3.8     0 edges       0     183,713
 hold_eco            ECO, timing        +33.9     0          +12.8    0 edges       0     183,713
+release_1_1         sign-off           +41.6     0          +12.5    0 edges       0     183,713
 drc_v1s3            ECO, deck          n/a       n/a        n/a      0 edges       0     183,713
 release             sign-off           +33.9     0          +12.8    0 edges       0     183,713
 =================== ================== ========= ========== ======== ============= ===== =================

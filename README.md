@@ -16,103 +16,109 @@ The routed block with four lanes: segment buffers and lane stores at the
 north, band and line stores in the two walls, the transform in the spine and
 the output at the south edge.
 
-**Release 1.0 (commit de1fc5f) is signed off.** `make signoff` on a clean
-checkout of it ended in SIGNOFF PASS, and our own scan, reset, floorplan,
-target and bench checks passed (record `runs/release.rst`). The one row left
-in `signoff/pending` is the project's own `state_word_cycles`, a listed
-deviation from the requirements. The release bars (`--release`) were not
-run to the end.
+**Release 1.1 (commit b28c9ca) is signed off.** `make signoff` on a clean
+checkout of it beside the project folder ended in SIGNOFF PASS with an empty
+`signoff/pending`, its sign-off run being the release run
+(`--release`), and our own scan, reset, floorplan, target and bench checks
+passed (record `runs/release_1_1.rst`). Release 1.1 writes every lane state
+word back within four cycles of its read, which release 1.0 (commit
+de1fc5f, still buildable from that commit) listed as a deviation.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| main clock, setup at SS | 0.952 ns, 30 ps uncertainty, 5% OCV | +33.9 ps | R, de1fc5f |
-| hold at SS and FF | 8 ps uncertainty | +33.6 ps at SS, +12.8 ps at FF (func and shift) | R, de1fc5f |
-| shift mode, both clocks 10 ns | met | +5.29 ns setup; hold as in func | R, de1fc5f |
-| static IR drop | at most 3% a rail | 2.41% on VDD, 2.06% on VSS (estimate: SRAM power as specified) | R, de1fc5f |
-| router violations | 0 | 0 after routing and after the hold ECO | R, de1fc5f |
-| DRC | no class beyond a stock block's | no marker beyond the stock classes in the default draw of 368 of 1,840 windows; none in three more draws (seeds 1 to 3) | R, de1fc5f; D, 1aae34c |
-| LVS | clean | clean (7 of 7; metal traced to the cell pins, no device extraction for the kit) | R, de1fc5f |
-| sustained throughput | at least 819 pixels a 1,000 cycles | 1,006 (4 lanes) | R, de1fc5f |
-| worst segment decode | at most 10,000 cycles | 8,579 | R, de1fc5f |
-| state word, read to write-back | at most 4 cycles | 35 cycles (listed deviation, no second read of a held word) | R, de1fc5f |
-| size | about 80,000 instances | 84,266 synthesized cells, 111,265 logic instances placed | R, de1fc5f |
-| die area | at most 183,713 um2 | 183,713 um2 (231.1 x 794.9 um) | R, de1fc5f |
-| SLVT share | at most 25% of instances | 7.1% | R, de1fc5f |
-| outline | about 3.5:1, 62% starting utilization | core 3.49:1, 61.7% at start, 63.8% placed | R, de1fc5f |
-| pins | stream and ring input north, outputs south, none east or west | met | R, de1fc5f |
-| layers | signals on M2 to M7, supply pins on M7 | met | R, de1fc5f |
-| coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | R, de1fc5f |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | R, de1fc5f |
-| scan | 16 chains, every flop but the reset synchronizers' | 16 chains (1,001, 14 of 1,002, and 86 on ring_clk), shifted through in simulation | R, de1fc5f |
-| power | (recorded) | 283.5 mW at TT with the SRAMs at their specified power (estimate) | R, de1fc5f |
+| main clock, setup at SS | 0.952 ns, 30 ps uncertainty, 5% OCV | +41.6 ps | R1, b28c9ca |
+| hold at SS and FF | 8 ps uncertainty | +34.4 ps at SS, +12.5 ps at FF (func and shift) | R1, b28c9ca |
+| shift mode, both clocks 10 ns | met | +5.18 ns setup; hold as in func | R1, b28c9ca |
+| static IR drop | at most 3% a rail | 2.42% on VDD, 2.21% on VSS (estimate: SRAM power as specified) | R1, b28c9ca |
+| router violations | 0 | 0 after routing and after the hold ECO | R1, b28c9ca |
+| DRC | no class beyond a stock block's | no marker beyond the stock classes in the default draw of 368 of 1,840 windows | R1, b28c9ca |
+| LVS | clean | clean (7 of 7; metal traced to the cell pins, no device extraction for the kit) | R1, b28c9ca |
+| sustained throughput | at least 819 pixels a 1,000 cycles | 962 (4 lanes) | R1, b28c9ca |
+| worst segment decode | at most 10,000 cycles | 9,072 | R1, b28c9ca |
+| state word, read to write-back | at most 4 cycles | 4 (own bench, every run) | R1, b28c9ca |
+| size | about 80,000 instances | 84,548 synthesized cells, 111,310 logic instances placed | R1, b28c9ca |
+| die area | at most 183,713 um2 | 183,713 um2 (231.1 x 794.9 um) | R1, b28c9ca |
+| SLVT share | at most 25% of instances | 7.3% | R1, b28c9ca |
+| outline | about 3.5:1, 62% starting utilization | core 3.49:1, 61.7% at start, 63.8% placed | R1, b28c9ca |
+| pins | stream and ring input north, outputs south, none east or west | met | R1, b28c9ca |
+| layers | signals on M2 to M7, supply pins on M7 | met | R1, b28c9ca |
+| coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | R1, b28c9ca |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | R1, b28c9ca |
+| scan | 16 chains, every flop but the reset synchronizers' | 16 chains (11 of 1,003, 4 of 1,004, and 86 on ring_clk), shifted through in simulation | R1, b28c9ca |
+| power | (recorded) | 283.8 mW at TT with the SRAMs at their specified power (estimate) | R1, b28c9ca |
 
-R is `make signoff` on a clean checkout of commit de1fc5f, which is release
-1.0 (record `runs/release.rst`); D is the deck on three other draws of
-windows over the same layout (`runs/drc_v1s3.rst`). The layout of R is the
-one built at commit 1aae34c, byte for byte, since no flow file changed in
-between. The figures of sign-off are also in `runs/signoff.csv`.
+R1 is `make signoff` on a clean checkout of commit b28c9ca, which is release
+1.1, run beside the project folder with the sign-off run in its release
+mode (`SIGNOFF_FLAGS=--release`) and nothing else on the machine (record
+`runs/release_1_1.rst`). The figures of sign-off are also in
+`runs/signoff.csv`. Release 1.0's figures are in `runs/release.rst`.
 
 ## Closed and open
 
 Closed: the specification, reference model and encoder, RTL and testbench
 (all twelve runs pass, with the watches on internal signals in our own
-bench), constraints for both modes, synthesis, floorplan, power grid, scan
-swap and stitching, placement, clock tree, routing with no global route
-overflow, the hold ECO, the GDS, the hand-off views with stand-alone SDC and
-the timing model compared against the block, and the integration notes.
+bench), the lane's state word path (every word written back within four
+cycles of its read, reviewed as cases S7 to S10 of the design review),
+constraints for both modes, synthesis, floorplan, power grid, scan swap and
+stitching, placement, clock tree, routing with no global route overflow,
+the hold ECO, the GDS, the hand-off views with stand-alone SDC and the
+timing model compared against the block, and the integration notes. The
+flow's final report reads setup at SS about 14 ps below sign-off because the
+router's own extraction loads short nets more (layout document, "Final
+reports against sign-off").
 
 Open:
 
-- The lane holds a block's state word for the block's visit, 35 cycles at
-  most in the workload, against the four cycles from read to write-back that
-  the requirements fix. Our own bench asserts in every run that no held word
-  is read again, which is the hazard behind the rule (see the lane section
-  of the specification). It stays listed as `state_word_cycles` in
-  `signoff/pending`.
-- Four mutant survivors are argued equivalent line by line in the
-  verification document. No formal tool has checked the arguments.
-- The deck reads a sample of the die. Four draws on the final layout read at
-  least 23% of its windows, about a third, and found nothing beyond the
-  stock classes.
+- Mutant survivors of release 1.1's draw (verification document): in the
+  all-modules draw the same four as in release 1.0 (0, 1, 23 and 26). The
+  equivalence tool proved 1, left 0 and 23 undecided within their budgets,
+  and found 26 different at the parser's ports, so three rest on the
+  arguments in prose. In the control draw, 90 (a dispatcher free-list
+  pointer bit inverted, caught in release 1.0) and 100 (the parser's flag of
+  fresh bits written at a checkpoint, inverted) survive, and no test kills
+  them yet. Both bars are met (26 of 30 and 18 of 20).
+- The deck reads a sample of the die: its default draw of windows on the
+  release 1.1 layout. Release 1.0's layout was read in four draws, about a
+  third of its windows.
 - The SRAMs have typical timing views only and the specification's power, so
   paths through them, the power and the drop are estimates.
-- The flow's final report reads setup at SS 14 ps below sign-off (+19.7
-  against +33.9 ps). The difference is not traced.
 - The hold ECO pads every endpoint to its 5 ps margin, not only those that
   miss.
-- The bench's twelve runs took 50 s in the sign-off run, beside other runs,
-  against the 40 s that sign-off suggests.
+- The bench's twelve runs took 54 s in the sign-off runs, against the 40 s
+  that sign-off suggests.
 - The timing models drop the scan outputs' setup false path, which the top
-  must declare again (see the integration notes).
+  must declare again (see the integration notes). The tables of the
+  integration notes were measured on release 1.0's layout.
+- The new state word path costs throughput: 962 pixels per 1,000 cycles
+  against 1,006 in release 1.0, and a visit whose last element is a
+  transition word still takes one cycle more (lane specification).
 - The model's reading of the standard has not been checked against streams
   from another encoder.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit de1fc5f. It contains the frozen four-lane RTL, the
-bench and reference model, the constraints of both modes, the flow from
-synthesis through the hold ECO to the GDS, the hand-off views (`make
-handoff`) and the integration notes. `make signoff` on a clean checkout of it printed `SIGNOFF PASS idc: 28
-passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`
-(record `runs/release.rst`).
+Release 1.1 is commit b28c9ca. It changes the lane's state word path so that
+every state word goes back within four cycles of its read, places at a
+target density of 0.75, and empties `signoff/pending`. `make signoff` on a
+clean checkout of it printed `SIGNOFF PASS idc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (record `runs/release_1_1.rst`).
 
-What stays open at the release:
-
-- the state word latency (`state_word_cycles`), listed above,
-- the release bars (`signoff run signoff/idc.toml --release`), which did
-  not run to the end (see the release record),
-- the estimates and untraced items in the list above.
+Release 1.0 is commit de1fc5f. It holds the frozen four-lane RTL with the
+state word held for a whole visit, listed then as `state_word_cycles`, and
+still builds from its own checkout with `make signoff` (record
+`runs/release.rst`, SIGNOFF PASS with 28 checks passed).
 
 ## RTL freeze
 
-The RTL is frozen at commit 2ea6668: four lanes, 84,296 cells and 15,123
+The RTL was frozen at commit 2ea6668: four lanes, 84,296 cells and 15,123
 registers in synthesis (84,266 cells in the sign-off run's count), 30 macros,
 a die of 231.1 x 794.9 um and a core of 226.8 x 790.6 um from 62% starting
-utilization at about 3.5:1. The figures above are measured on it. From here
-on an RTL change needs a reason from a report, a review or a failing test,
-written in its commit.
+utilization at about 3.5:1. An RTL change needs a reason from a report, a
+review or a failing test, written in its commit. The one change since, in
+release 1.1, is the lane's state word path, for the four cycles from read to
+write-back that the requirements fix (84,578 cells and 15,143 registers in
+synthesis).
 
 ## Using the repository
 
@@ -142,8 +148,9 @@ scan chains and the reset state. It takes about half an hour. Other targets:
 | `make bench` | the testbench's twelve runs in our own simulator, with the state word, record and request watches |
 | `make equiv`, `make early` | equivalence and the early sign-off checks |
 | `make scan-sim`, `make xprop`, `make check-targets` | scan shift through every chain, reset state in four states, block targets |
-| `make signoff` | from a clean checkout: synthesis, every layout stage, the ECO, the GDS and hand-off views, then `signoff run signoff/idc.toml` and our own scan, reset, floorplan, target and bench checks; about two hours with 8 cores |
+| `make signoff` | from a clean checkout: synthesis, every layout stage, the ECO, the GDS and hand-off views, then `signoff run signoff/idc.toml` (`SIGNOFF_FLAGS=--release` for the release bars) and our own scan, reset, floorplan, target and bench checks, failing when a state word takes more than four cycles from read to write-back; about two hours with 8 cores |
 | `tests/watch_selfcheck.sh` | shows each bench watch failing on a broken copy of the RTL |
+| `tests/mutant_proofs.sh` | tries to prove release 1.0's four mutant survivors equal to the unmutated RTL (about 10 minutes on 4 cores) |
 
 `build/` is a link to a folder under `/var/cache` made by hand.
 
