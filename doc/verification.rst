@@ -592,6 +592,11 @@ RTL of release 1.0 (commit 44a59d2), on four threads, in 10 minutes 23 s.
      - ``idc_lane_parser``
      - not proved: a difference on ``take[1]`` in 30 s, as a check must
 
+The same script on the RTL of release 1.1 (commit bc7647a) gave the same
+four results in 7 minutes 39 s: mutant 0 undecided in 177 s, 1 proved in
+5 s, 23 undecided in 168 s, and 26 a difference at the parser's ports in
+72 s.
+
 The bench, with mutants 0, 23 and 26 each written into all four lanes,
 passes all twelve runs, so none of the three has a killing test. They stay
 survivors, argued in prose above and listed as open in the README.

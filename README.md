@@ -60,7 +60,7 @@ mode (`SIGNOFF_FLAGS=--release`) and nothing else on the machine (record
 Closed: the specification, reference model and encoder, RTL and testbench
 (all twelve runs pass, with the watches on internal signals in our own
 bench), the lane's state word path (every word written back within four
-cycles of its read, reviewed as cases S7 to S10 of the design review),
+cycles of its read, with the design review's cases S7 to S10),
 constraints for both modes, synthesis, floorplan, power grid, scan swap and
 stitching, placement, clock tree, routing with no global route overflow,
 the hold ECO, the GDS, the hand-off views with stand-alone SDC and the
@@ -86,7 +86,7 @@ Open:
   paths through them, the power and the drop are estimates.
 - The hold ECO pads every endpoint to its 5 ps margin, not only those that
   miss.
-- The bench's twelve runs took 54 s in the sign-off runs, against the 40 s
+- The bench's twelve runs took 59 s in the release run, against the 40 s
   that sign-off suggests.
 - The timing models drop the scan outputs' setup false path, which the top
   must declare again (see the integration notes). The tables of the
