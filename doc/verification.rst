@@ -607,8 +607,13 @@ all-modules draw, 26 of 30 caught, and caught 18 of 20 in control logic.
 Its two control survivors are 90, ``u_dispatcher.free_write[2]`` inverted,
 which ``workload`` caught in release 1.0 before the lanes' timing moved, and
 100, the parser's ``stored_fresh`` flag inverted at a checkpoint, which
-decides whether a stage-4 visit still owes its folded write-back. No test
-kills either yet, and they are listed as open. Coverage in that run was
+decides whether a stage-4 visit still owes its folded write-back. With
+mutant 100 written into every lane of a copy of the sources at commit
+b7db006, the lane's unit bench (``tests/unit/lane``, ``make budget``) fails
+one of its 24 segments (``wide/15``, one sample error), while ``make``
+there and the top-level ``workload`` with our watches still pass. The
+sign-off bench has no run that reaches the case, so the mutant still
+survives there. Mutant 90 has no killing test. Both are listed as open. Coverage in that run was
 99.5% of lines and 98.6% of branches, and the twelve runs took 59 s. For mutants 25 and 104 the sources were copied with the mutant
 written in by hand (for 25 into lane 3 alone) and built with the two bench
 files of the design description, without our watches. ``flat`` and ``ring``

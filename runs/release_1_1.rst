@@ -155,3 +155,6 @@ Not run: other draws of the deck's windows on this layout, the hand-off
 model comparison tables of the integration notes (the views were rebuilt
 and ``make handoff``'s own checks passed), and the bench's watches on a
 netlist.
+
+CI on a clean clone of commit b7db006, with an empty home folder, ran
+``bash .ci/run`` to its end in 1,203 s: ``14 passed, 0 failed``.

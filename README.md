@@ -77,8 +77,9 @@ Open:
   and found 26 different at the parser's ports, so three rest on the
   arguments in prose. In the control draw, 90 (a dispatcher free-list
   pointer bit inverted, caught in release 1.0) and 100 (the parser's flag of
-  fresh bits written at a checkpoint, inverted) survive, and no test kills
-  them yet. Both bars are met (26 of 30 and 18 of 20).
+  fresh bits written at a checkpoint, inverted) survive. Only the lane's
+  unit bench kills 100 (one budget segment fails), and no test kills 90.
+  Both bars are met (26 of 30 and 18 of 20).
 - The deck reads a sample of the die: its default draw of windows on the
   release 1.1 layout. Release 1.0's layout was read in four draws, about a
   third of its windows.
