@@ -156,5 +156,5 @@ model comparison tables of the integration notes (the views were rebuilt
 and ``make handoff``'s own checks passed), and the bench's watches on a
 netlist.
 
-CI on a clean clone of commit b7db006, with an empty home folder, ran
+CI on a clean clone of commit b28c9ca, with an empty home folder, ran
 ``bash .ci/run`` to its end in 1,203 s: ``14 passed, 0 failed``.
