@@ -178,7 +178,9 @@ and sign-off from the late one with no pessimism removal, so the output
 ports read about 44 ps tighter in the final report. That matters only in
 ``shift``, whose worst path ends at ``scan_out[0]``. The final reports are
 therefore the more pessimistic, and sign-off's figures are the ones the
-README gives. The comparison is recorded in ``runs/report_gap.rst``.
+README gives. The comparison is recorded in ``runs/report_gap.rst``. On the
+layout of release 1.1 the final report reads +31.8 ps and sign-off +41.6 ps
+on different worst paths. That gap was not broken down net by net.
 
 GDS
 ---
