@@ -48,7 +48,7 @@ $(HANDOFF_DIR)/$(TOP)_views.sdc: $(SDC_FUNC)
 
 # Timing model, SPEF and port timing, one session a corner
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_%_ports.txt: $(FINAL_DEF) $(TECH_LEF) \
-		$(HANDOFF_DIR)/$(TOP)_views.sdc flow/handoff.tcl flow/read_handoff_corner.tcl
+		$(HANDOFF_DIR)/$(TOP)_views.sdc flow/handoff.tcl flow/read_handoff_corner.tcl flow/view_header.tcl
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_VIEWS_SDC=$(HANDOFF_DIR)/$(TOP)_views.sdc \
 		$(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$*.log 2>&1
 
@@ -60,7 +60,8 @@ $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_DIR)/$(TOP)_TT.lib
 # Each written file is read on the netlist, where any warning fails it, and
 # timed on the block, where it must give the same report as the source SDC.
 define handoff_sdc
-$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc: $(HANDOFF_SDC_$(1)) $(HANDOFF_DIR)/$(TOP)_$(2).spef flow/write_views_sdc.tcl
+$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc: $(HANDOFF_SDC_$(1)) $(HANDOFF_DIR)/$(TOP)_$(2).spef flow/write_views_sdc.tcl \
+		flow/view_header.tcl
 	mkdir -p $(HANDOFF_DIR)/readback
 	$(HANDOFF_ENV) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(2).spef HANDOFF_SDC=$(HANDOFF_SDC_$(1)) \
 		HANDOFF_SDC_OUT=$$@ HANDOFF_TIMING=$(HANDOFF_DIR)/readback/$(1)_$(2)_source.txt \
@@ -99,10 +100,23 @@ $(HANDOFF_DIR)/views_check.txt: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).
 		--gds $(HANDOFF_DIR)/$(TOP).gds --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp | tee $@.tmp
 	mv $@.tmp $@
 
-# Timing models against the block's own port timing at the slow and fast corners
-$(HANDOFF_DIR)/model_check.txt: $(foreach corner,SS FF,$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner)_ports.txt) \
+# Timing models against the block's own port timing at every corner
+$(HANDOFF_DIR)/model_check.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner)_ports.txt) \
 		$(HANDOFF_DIR)/$(TOP)_views.sdc flow/compare_model.py
 	$(PYTHON) flow/compare_model.py --sdc $(HANDOFF_DIR)/$(TOP)_views.sdc \
-		$(foreach corner,SS FF,--corner $(corner) $(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner)_ports.txt) \
+		$(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner)_ports.txt) \
 		| tee $@.tmp
 	mv $@.tmp $@
+
+# Committed copies of the views that the top level reads
+# Sign-off compares them with the ones just built, so copy them again after
+# any change that moves the views.
+VIEWS_DIR = views
+VIEWS_FILES = $(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(mode)_$(corner).sdc))
+
+.PHONY: views
+
+views: handoff
+	mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(HANDOFF_DIR)/,$(VIEWS_FILES)) $(VIEWS_DIR)/
