@@ -74,3 +74,20 @@ reason = "held from request to acknowledge, and loaded in clk only after the syn
 scheme = "qualified"
 from = ["u_status.access_data"]
 reason = "held from acknowledge until the next request, and loaded in ring_clk only after the synchronized acknowledge"
+
+# Committed hand-off views, against the ones that make handoff just built
+[[rebuilt]]
+committed = "views/idc_top.lef"
+built = "build/handoff/idc_top.lef"
+
+[[rebuilt]]
+committed = "views/idc_top_*.lib"
+built = "build/handoff/idc_top_*.lib"
+
+[[rebuilt]]
+committed = "views/idc_top_func_*.sdc"
+built = "build/handoff/idc_top_func_*.sdc"
+
+[[rebuilt]]
+committed = "views/idc_top_shift_*.sdc"
+built = "build/handoff/idc_top_shift_*.sdc"
