@@ -7,7 +7,7 @@ stream. Its signal pins are on the north and south edges, its supply pins are
 the M7 straps over its whole height, and it draws nothing above M7. This page
 gives what the top level needs to place, feed, clock, time and test the four
 copies. The ports and registers are in the interface description. Every
-figure names its run, and the runs are listed at the end (H, T, S and R).
+figure names its run, and the runs are listed at the end (H and R1).
 
 Hand-off views
 --------------
@@ -30,6 +30,16 @@ five                                   stand-alone
 ``tech/``                              ``seven_layer.py`` and the files it derives   the top's technology set-up
 ====================================== ============================================= ===================================
 
+The abstract, the three models and the six SDC files are also committed in
+``views/``, so the top level can take them from the repository, and
+``make views`` copies them there from ``build/handoff``. Each file's first
+line names ``make handoff`` and the script that wrote it. None holds a date,
+a host or a path outside the project, so two builds of the same layout give
+the same bytes. Every sign-off run compares the committed copies with the
+ones just built (its rebuilt check), the LEF and SDC files byte for byte and
+the Liberty figures within 1% or 0.5 ps. A change that moves the views must
+therefore commit them again.
+
 Each corner's model and SPEF are written in a session of their own, because
 with several corners loaded a fast model takes the slow clock-to-output
 times. The models come from the ``func`` constraints without their
@@ -38,20 +48,22 @@ into every arc and the top adds its own drivers. The timer leaves the path
 exceptions written with ``-to`` out of the models, and warns of it in each
 session. These are the exceptions between ``clk`` and ``ring_clk``, which
 apply only inside the block, and the setup false path to ``scan_out`` (see
-Scan). ASAP7 has one set of extraction rules, so the three SPEF files hold the
-same RC.
+Scan). ASAP7 has one set of extraction rules, so every corner is extracted
+with the same rules. Each session extracts anew, and the three SPEF files of
+run H differ in about 250 coupling entries but in no net's total capacitance.
 
 The constraints in ``flow/constraints`` count the port budgets from the mean
 clock arrival at the registers through a Tcl script of the sign-off
 installation. The hand-off SDC files are written after that script ran on the
 routed block with its clock tree, so each names the register clock pin that
 the timer chose as the reference (``-reference_pin``) and needs no script.
-The ``clk`` reference pin is a different one at each corner in run H, which
-is why there is one file for each mode and corner. Each file is read back on the hand-off netlist in a session of its
-own, and ``make handoff`` fails on any warning. Each is also timed on the
-routed block with its SPEF and must give the same slack report (worst slack,
-TNS and the five worst endpoints of every path group) as the constraints it
-came from, which all six did in run H.
+The reference pins of both clocks differ from corner to corner in run H,
+which is why there is one file for each mode and corner. Each file is read
+back on the hand-off netlist in a session of its own, and ``make handoff``
+fails on any warning. Each is also timed on the routed block with its SPEF
+and must give the same slack report (worst slack, TNS and the five worst
+endpoints of every path group) as the constraints it came from, which all six
+did in run H.
 
 The netlist leaves out the fill, decap and tap cells, which have no logic
 function, so an LVS netlist of the top must take the decap cells from the
@@ -84,51 +96,65 @@ the earliest output time, means that the model is pessimistic.
 ====== ================= ========== ========== ========== ===============
 corner ports             arc        block (ps) model (ps) difference (ps)
 ====== ================= ========== ========== ========== ===============
-SS     stream inputs     setup      10.2       10.2       +0.3
-SS     stream inputs     hold       359.5      359.5      +0.0
-SS     ``s_axis_tready`` output max 807.6      808.6      +1.0
-SS     ``s_axis_tready`` output min 553.0      552.6      -0.4
-SS     pixel outputs     output max 860.3      861.7      +1.4
-SS     pixel outputs     output min 503.3      503.2      -0.5
-SS     ``m_axis_tready`` setup      51.6       51.6       -0.0
-SS     ``m_axis_tready`` hold       290.7      290.7      +0.0
-SS     ring inputs       setup      326.5      336.8      +10.3
-SS     ring inputs       hold       12.7       12.7       +4.8
-SS     ring outputs      output max 786.1      786.4      +6.6
-SS     ring outputs      output min 401.6      401.2      -0.5
-FF     stream inputs     setup      -14.7      -14.6      +0.1
-FF     stream inputs     hold       239.2      239.2      +0.0
-FF     ``s_axis_tready`` output max 468.7      469.1      +0.4
-FF     ``s_axis_tready`` output min 337.4      337.3      -0.1
-FF     pixel outputs     output max 552.1      553.2      +1.0
-FF     pixel outputs     output min 315.7      315.5      -0.3
-FF     ``m_axis_tready`` setup      0.5        0.5        +0.0
-FF     ``m_axis_tready`` hold       208.0      208.0      +0.0
-FF     ring inputs       setup      195.6      202.1      +6.4
-FF     ring inputs       hold       16.0       16.0       +2.2
-FF     ring outputs      output max 452.9      453.2      +3.6
-FF     ring outputs      output min 284.3      284.1      -0.4
+SS     stream inputs     setup      32.0       32.3       +0.3
+SS     stream inputs     hold       332.4      332.4      +0.0
+SS     ``s_axis_tready`` output max 724.5      724.7      +0.2
+SS     ``s_axis_tready`` output min 547.8      547.2      -0.6
+SS     pixel outputs     output max 802.1      802.7      +1.0
+SS     pixel outputs     output min 474.8      474.4      -0.5
+SS     ``m_axis_tready`` setup      99.5       99.5       +0.0
+SS     ``m_axis_tready`` hold       229.1      229.1      +0.0
+SS     ring inputs       setup      325.5      329.9      +4.4
+SS     ring inputs       hold       13.3       13.3       +6.4
+SS     ring outputs      output max 659.9      660.2      +6.9
+SS     ring outputs      output min 306.7      306.5      -0.6
+TT     stream inputs     setup      10.6       10.6       +0.1
+TT     stream inputs     hold       265.7      265.7      +0.0
+TT     ``s_axis_tready`` output max 535.3      535.3      +0.0
+TT     ``s_axis_tready`` output min 415.9      415.5      -0.4
+TT     pixel outputs     output max 605.5      605.6      +0.5
+TT     pixel outputs     output min 367.5      367.2      -0.4
+TT     ``m_axis_tready`` setup      47.5       47.5       -0.0
+TT     ``m_axis_tready`` hold       198.5      198.5      +0.0
+TT     ring inputs       setup      237.3      240.0      +2.9
+TT     ring inputs       hold       16.5       16.5       +4.5
+TT     ring outputs      output max 505.5      505.7      +5.1
+TT     ring outputs      output min 242.4      242.3      -0.8
+FF     stream inputs     setup      3.4        3.4        +0.1
+FF     stream inputs     hold       227.8      227.8      +0.0
+FF     ``s_axis_tready`` output max 429.3      429.5      +0.2
+FF     ``s_axis_tready`` output min 340.3      340.1      -0.2
+FF     pixel outputs     output max 494.0      494.2      +0.6
+FF     pixel outputs     output min 305.7      305.5      -0.3
+FF     ``m_axis_tready`` setup      21.8       21.8       +0.0
+FF     ``m_axis_tready`` hold       181.1      181.1      +0.0
+FF     ring inputs       setup      198.8      198.8      +2.2
+FF     ring inputs       hold       22.3       22.3       +3.3
+FF     ring outputs      output max 418.8      418.9      +3.3
+FF     ring outputs      output min 204.9      204.8      -0.7
 ====== ================= ========== ========== ========== ===============
 
 The stream inputs are the ``s_axis`` inputs and the pixel outputs the
 ``m_axis`` outputs. The ring inputs are ``ring_in_valid``, ``ring_in_first``,
 ``ring_in_data`` and ``ring_out_ready``, and the ring outputs the other four
-ring ports. The model is within 1.4 ps of the block at every port on
-``clk``. On the ring it is up to 10.3 ps pessimistic, on ``ring_in_first``,
+ring ports. The model is within 1.0 ps of the block at every port on ``clk``.
+On the ring it is up to 6.9 ps pessimistic, on ``ring_in_first``,
 ``ring_in_valid``, ``ring_in_ready`` and ``ring_out_valid``, which have long
-nets inside the block. That costs nothing against the 4 ns budgets. The check
-fails where the model is more than 2 ps optimistic or more than 1% of
-the port's clock period pessimistic. Run on a copy of the SS model of run H
-with the fall setup arc of ``m_axis_tready`` lowered by 10 ps, it failed with
-``FAIL SS m_axis_tready: setup 41.63 ps in the model, 51.63 ps in the block``.
+nets inside the block. That costs nothing against the 4 ns budgets. No model
+is optimistic by more than 0.24 ps (the latest output time of
+``ring_out_first`` at TT). The check fails where the model is more than 2 ps
+optimistic or more than 1% of the port's clock period pessimistic. Run on a
+copy of the SS model of run H with the rise setup arc of ``m_axis_tready``
+lowered by 10 ps, it failed with ``FAIL SS m_axis_tready: setup 89.50 ps in
+the model, 99.50 ps in the block``.
 
-Note that the model asks the stream inputs to hold 360 ps after the ``clk``
-edge at the pin (SS), because the block's registers are clocked about 420 ps
+Note that the model asks the stream inputs to hold 332 ps after the ``clk``
+edge at the pin (SS), because the block's registers are clocked about 384 ps
 after it. The top must therefore clock the registers at the stream ports
 about as late as the block does (see Clocks). Note also that
-``ring_in_ready`` carries 53 fF of pin capacitance in the models, the wire
+``ring_in_ready`` carries 27 fF of pin capacitance in the models, the wire
 from its last driver to the pin. A timer that left an output pin's own
-capacitance out of the load would read that output far too early.
+capacitance out of the load would read that output too early.
 
 Placement
 ---------
@@ -147,63 +173,64 @@ edge  port                     direction pins layer x (um)
 ===== ======================== ========= ==== ===== ==================
 north ``scan_in`` [15:0]       input     16   M5    26.508 to 27.948
 north ``clk``                  input     1    M5    51.372
-north ``s_axis_tlast``         input     1    M5    106.092
-north ``s_axis_tkeep`` [15:0]  input     16   M5    106.188 to 121.356
-north ``s_axis_tdata`` [127:0] input     128  M5    106.668 to 120.492
-north ``ring_clk``             input     1    M5    107.916
-north ``ring_in_data`` [7:0]   input     8    M5    113.868 to 116.076
-north ``s_axis_tready``        output    1    M5    115.116
-north ``ring_in_first``        input     1    M5    116.364
-north ``ring_in_valid``        input     1    M5    116.460
-north ``ring_rst_n``           input     1    M5    116.556
-north ``rst_n``                input     1    M5    116.652
-north ``ring_in_ready``        output    1    M5    117.132
-north ``s_axis_tuser`` [15:0]  input     16   M5    121.452 to 122.892
-north ``s_axis_tvalid``        input     1    M5    122.988
-north ``scan_en``              input     1    M5    123.084
-south ``scan_out`` [15:0]      output    16   M5    111.276 to 130.860
-south ``ring_out_data`` [7:0]  output    8    M5    112.140 to 113.196
-south ``ring_out_first``       output    1    M5    116.076
-south ``m_axis_tkeep`` [7:0]   output    8    M5    116.652 to 117.804
-south ``m_axis_tvalid``        output    1    M5    116.748
-south ``ring_out_ready``       input     1    M5    116.844
-south ``m_axis_tready``        input     1    M5    116.940
-south ``m_axis_tlast``         output    1    M5    117.036
-south ``ring_out_valid``       output    1    M5    117.420
-south ``m_axis_tdata`` [63:0]  output    64   M5    117.900 to 125.580
-south ``m_axis_tuser``         output    1    M5    118.956
+north ``s_axis_tuser`` [15:0]  input     16   M5    105.996 to 121.548
+north ``s_axis_tkeep`` [15:0]  input     16   M5    106.860 to 116.076
+north ``s_axis_tdata`` [127:0] input     128  M5    106.956 to 121.068
+north ``rst_n``                input     1    M5    116.940
+north ``s_axis_tlast``         input     1    M5    121.164
+north ``s_axis_tready``        output    1    M5    121.260
+north ``s_axis_tvalid``        input     1    M5    121.644
+north ``scan_en``              input     1    M5    121.740
+north ``ring_clk``             input     1    M5    123.660
+north ``ring_in_data`` [7:0]   input     8    M5    123.756 to 125.868
+north ``ring_rst_n``           input     1    M5    123.852
+north ``ring_in_ready``        output    1    M5    126.540
+north ``ring_in_first``        input     1    M5    127.020
+north ``ring_in_valid``        input     1    M5    127.596
+south ``scan_out`` [15:0]      output    16   M5    111.564 to 115.020
+south ``m_axis_tvalid``        output    1    M5    117.036
+south ``m_axis_tready``        input     1    M5    117.132
+south ``m_axis_tlast``         output    1    M5    117.228
+south ``m_axis_tkeep`` [7:0]   output    8    M5    117.324 to 119.148
+south ``m_axis_tdata`` [63:0]  output    64   M5    117.516 to 125.196
+south ``m_axis_tuser``         output    1    M5    119.724
+south ``ring_out_data`` [7:0]  output    8    M5    123.372 to 125.292
+south ``ring_out_valid``       output    1    M5    127.116
+south ``ring_out_first``       output    1    M5    127.596
+south ``ring_out_ready``       input     1    M5    127.692
 ===== ======================== ========= ==== ===== ==================
 
 .. pin table end
 
 The ring is a daisy chain of the four decoders. The ``ring_out_*`` pins of
-one block sit on its south edge at x = 112.1 to 117.4 um and the
-``ring_in_*`` pins of the next on its north edge at x = 113.9 to 117.1 um,
+one block sit on its south edge at x = 123.4 to 127.7 um and the
+``ring_in_*`` pins of the next on its north edge at x = 123.8 to 127.6 um,
 with the ready signal running back the other way, so each link runs the
 height of a block plus the way around it. Where the four blocks abut, that
 is around the end of the row, up to about 1.8 mm for the middle links. Each
 link must arrive within the next block's input budget of 4 ns after its mean
-``ring_clk`` arrival. At SS the block's ring outputs change at most 786 ps
-after the ``ring_clk`` edge at its pin and the mean arrival is 156 ps, so
+``ring_clk`` arrival. At SS the block's ring outputs change at most 660 ps
+after the ``ring_clk`` edge at its pin and the mean arrival is 129 ps, so
 wire and clock skew between the two blocks' ``ring_clk`` pins may take up to
-3.37 ns. For hold at FF, the outputs change no earlier than 284 ps and the
-next block's inputs must hold 16 ps, so the next block's ``ring_clk`` may
-lag by up to 268 ps plus the link's shortest delay. The budgets are stricter,
-since they let a ring input change no earlier than the mean arrival (105 ps
-at FF), which leaves 180 ps plus the link's shortest delay. The link delays
+3.47 ns. For hold at FF, the outputs change no earlier than 205 ps and the
+next block's inputs must hold 22 ps, so the next block's ``ring_clk`` may
+lag by up to 183 ps plus the link's shortest delay. The budgets are stricter,
+since they let a ring input change no earlier than the mean arrival (88 ps
+at FF), which leaves 117 ps plus the link's shortest delay. The link delays
 themselves are not timed here, since they depend on the top's routing.
 
 Power
 -----
 
 The supply pins are the block's M7 straps, VDD from y = 2.151 to 792.729 um
-and VSS from y = 2.133 to at most 792.747 um. The 21 regular straps of each
-net are 0.544 um wide and 10.8 um apart, VDD centred at x = 10.26 + 10.8 k um
-and VSS at x = 4.86 + 10.8 k um (k = 0 to 20), and three narrow straps of
-each net (0.288 um) stand at row ends. The top's M7 grid must land on these pins along their whole length,
-with the same positions and widths, because M7 is obstructed everywhere
-else. Fed only at the north and south ends, the SRAM current alone would drop
-several times the limit along straps about 790 um long.
+and VSS from y = 2.133 to at most 792.747 um (run H). The 21 regular straps
+of each net are 0.544 um wide and 10.8 um apart, VDD centred at
+x = 10.26 + 10.8 k um and VSS at x = 4.86 + 10.8 k um (k = 0 to 20), and
+three narrow straps of each net (0.288 um) stand at row ends. The top's M7
+grid must land on these pins along their whole length, with the same
+positions and widths, because M7 is obstructed everywhere else. Fed only at
+the north and south ends, the SRAM current alone would drop several times
+the limit along straps about 790 um long.
 
 The block's static drop is measured from the strap pins, with the
 workload's power and the SRAMs at 8 mW for each 256x256 and 5 mW for each
@@ -216,14 +243,15 @@ stay within what the block leaves. Sign-off states the drop as a share of
 figure                                value            run
 ===================================== ================ ====================
 limit, each rail                      3% (21 mV)
-block's drop from its strap pins, VDD 2.41% (16.9 mV)  R
-block's drop from its strap pins, VSS 2.06% (14.4 mV)  R
-left to the top, VDD                  0.59% (4.1 mV)   the rows above
-left to the top, VSS                  0.94% (6.6 mV)   the rows above
+block's drop from its strap pins, VDD 2.42% (17.0 mV)  R1
+block's drop from its strap pins, VSS 2.21% (15.5 mV)  R1
+left to the top, VDD                  0.58% (4.0 mV)   the rows above
+left to the top, VSS                  0.79% (5.5 mV)   the rows above
 ===================================== ================ ====================
 
-The figure is an estimate, because the SRAM power is the specification's and
-not a measured one.
+The worst points of both rails are at buffers of the SRAM clock branches,
+at (102.3, 536.0) um for VDD and (129.5, 367.2) um for VSS (R1). The figure is an estimate,
+because the SRAM power is the specification's and not a measured one.
 
 Clocks
 ------
@@ -241,18 +269,19 @@ range over all clock sinks. Both are for an ideal edge at the pin (run H):
 ======== ====== ===================== =======================
 clock    corner mean arrival (ps)     insertion delay (ps)
 ======== ====== ===================== =======================
-clk      SS     421.3                 316.0 to 478.0
-clk      TT     325.8
-clk      FF     271.8                 212.7 to 303.5
-ring_clk SS     156.0                 152.0 to 159.9
-ring_clk TT     123.3
-ring_clk FF     104.7                 102.0 to 107.3
+clk      SS     384.4                 285.6 to 435.8
+clk      TT     298.9                 224.9 to 344.0
+clk      FF     250.7                 190.8 to 296.9
+ring_clk SS     128.6                 124.2 to 132.7
+ring_clk TT     103.0                 99.3 to 106.3
+ring_clk FF     88.2                  85.1 to 91.0
 ======== ====== ===================== =======================
 
-The ``clk`` range is wide because it includes the SRAM clock pins, which sit
-on branches of their own. The top should aim its stream-port registers at
-the mean arrival, since the block's own budgets of 430 ps (``s_axis_*``) and
-380 ps (``m_axis_*``) count from there.
+The ``clk`` range is wide because both of its ends are SRAM clock pins, which
+sit on branches of their own. At SS the early end is the store of lane 0 and
+the late end the band store's macro 2 (run H). The top should aim its
+stream-port registers at the mean arrival, since the block's own budgets of
+430 ps (``s_axis_*``) and 380 ps (``m_axis_*``) count from there.
 
 Resets
 ------
@@ -293,13 +322,13 @@ on the south edge. Chains 0 to 14 are on ``clk`` and chain 15 on
 ``ring_clk``, and the reset synchronizers are on no chain. ``scan_chains.txt``
 lists each chain's clock, length and end flops (run H):
 
-============ ============ ============== ===============
-chains       clock        length (flops) output inverted
-============ ============ ============== ===============
-0            ``clk``      1,001          yes
-1 to 14      ``clk``      1,002          no
-15           ``ring_clk`` 86             no
-============ ============ ============== ===============
+================================ ============ ============== ===============
+chains                           clock        length (flops) output inverted
+================================ ============ ============== ===============
+0 to 2, 4 to 6, 8 to 10, 12, 13  ``clk``      1,003          yes
+3, 7, 11 and 14                  ``clk``      1,004          no
+15                               ``ring_clk`` 86             no
+================================ ============ ============== ===============
 
 Every scan flop inverts once, so a chain of odd length gives its data out
 inverted. Shift runs with ``scan_en`` at 1 and both clocks at 100 MHz, and
@@ -309,7 +338,7 @@ inputs keep only their hold arcs, so shift timing at the top is taken from
 the ``shift`` SDC with the netlist and SPEF. The scan outputs keep both
 output arcs in the models, because the timer drops their setup false path,
 so the top must declare that false path again when it times ``func`` with
-the models. They also carry up to 103 fF of pin capacitance (``scan_out[3]``),
+the models. They also carry up to 94 fF of pin capacitance (``scan_out[0]``),
 the wire from their last buffer to the pin.
 
 ``scan_en`` is held by case analysis in both modes and is buffered inside as
@@ -320,15 +349,18 @@ pin:
 ======== ====== ================== =================
 clock    corner before edge (ps)   after edge (ps)
 ======== ====== ================== =================
-clk      SS     967.6              499.6
-clk      FF     530.3              319.0
-ring_clk SS     425.8              -217.8
-ring_clk FF     269.1              -130.2
+clk      SS     1,228.0            467.7
+clk      TT     867.4              358.1
+clk      FF     692.2              294.6
+ring_clk SS     705.5              -331.9
+ring_clk TT     511.8              -247.6
+ring_clk FF     418.3              -197.7
 ======== ====== ================== =================
 
 A negative figure after the edge means that ``scan_en`` may already change
-before it. At 10 ns the window leaves the top more than 8.5 ns to switch
-``scan_en`` between shift and capture.
+before it. The latest ``clk`` path of ``scan_en`` ends at a clock gate and
+the latest ``ring_clk`` path at a scan flop. At 10 ns the window leaves the top more than 8.3 ns to
+switch ``scan_en`` between shift and capture.
 
 Estimates and what was not run
 ------------------------------
@@ -339,54 +371,62 @@ comparison starts or ends at a flop, never at an SRAM, so the table above
 does not rest on SRAM timing. These are scan flops, except for
 ``m_axis_tvalid``, whose latest path starts at a reset synchronizer. The
 comparison does not record where the earliest paths end. Internal paths
-through the SRAMs do rest on SRAM timing, and so may the models' minimum
-period (932.3 ps for ``clk`` at SS, run H), whose path we did not trace. The
-block's drop figure rests on the SRAM power of the specification. These are
-estimates.
+through the SRAMs do rest on SRAM timing. The block's drop figure rests on
+the SRAM power of the specification. These are estimates.
 
-The layout of run H is the one after the hold ECO, and it meets hold at FF.
-The hand-off sessions time it with the source constraints, one corner at a
-time, and sign-off timed the same layout (run T):
+The models' minimum period of ``clk`` is 920.2 ps at SS, 684.9 ps at TT and
+605.5 ps at FF (run H). At SS it is the 952 ps period less the worst setup
+slack of the same session (+31.8 ps), so it keeps the block's 30 ps setup
+uncertainty. Its path runs from ``item_length[1]`` to ``item_option[1]`` in
+the parser of lane 2, through 30 cells between two scan flops and no SRAM,
+and it is the path of sign-off's worst setup slack at SS in run R1 too.
 
-=================================================================== ======== ========
-slack                                                               run H    run T
-=================================================================== ======== ========
-setup at SS, ``func``                                               +19.7 ps +33.9 ps
-setup at SS, ``shift``                                              +5.29 ns +5.29 ns
-hold at SS                                                          +32.6 ps +33.6 ps
-hold at FF, ``func`` and ``shift``                                  +13.6 ps +12.8 ps
-hold at FF, ``s_axis_tdata[82]`` to ``u_dispatcher.stage_data[82]`` not read +19.9 ps
-=================================================================== ======== ========
+The layout of run H is the one after the hold ECO, and it meets hold at every
+corner. The hand-off sessions time it with the source constraints, one corner
+at a time, on the router's own extraction, and sign-off timed the same
+layout (run R1):
 
-The stream inputs, which missed hold at FF in run S before the ECO, now meet
-it. The hand-off sessions read the ``func`` setup slack at SS about 14 ps
-below sign-off, as the layout's own final report does. The router's own
-extraction loads short nets more than sign-off's does, which accounts for
-the whole difference (see the layout document, "Final reports against
-sign-off").
+=============================== ========= =========
+slack                           run H     run R1
+=============================== ========= =========
+setup at SS, ``func``           +31.8 ps  +41.6 ps
+setup at TT, ``func``           +174.8 ps +171.9 ps
+setup at FF, ``func``           +240.5 ps +236.1 ps
+setup at SS, ``shift``          +5.19 ns  +5.18 ns
+hold at SS, both modes          +29.1 ps  +34.4 ps
+hold at TT, both modes          +21.6 ps  +21.0 ps
+hold at FF, both modes          +12.0 ps  +12.5 ps
+=============================== ========= =========
 
-Not run: the model comparison at TT, a timing model of the ``shift`` mode
-and the delay of the ring links at the top.
+The figures of R1 are the worst slack items of its timing check for each
+mode and corner (setup, recovery and output setup for the setup rows). The
+hand-off sessions read the ``func`` setup slack at SS 9.9 ps below sign-off
+on the same worst path, as the layout's own final report does. On release
+1.0's layout the router's extraction, which loads short nets more than
+sign-off's, accounted for the whole of such a gap (see the layout document,
+"Final reports against sign-off"). On release 1.1's layout the gap was not
+broken down. At TT and FF the worst setup paths end at the same dispatcher
+registers in both runs (``words_needed[9]`` at TT, ``stage_keep[8]`` at FF),
+which R1 traces to the stream inputs, and the hand-off sessions read them
+2.9 and 4.4 ps higher. Hold at FF ends in the dispatcher's ``packet_length``
+in both runs (bit 11 in H, bit 6 from ``s_axis_tuser[6]`` in R1). The
+``shift`` setup slack at SS ends at ``scan_out[2]`` in both.
+
+Not run: a timing model of the ``shift`` mode and the delay of the ring
+links at the top.
 
 Runs
 ----
 
-H is ``make handoff`` on the layout after the hold ECO (``6_eco.odb`` and
-``final.def``) at commit 1aae34c. The views were built in a working tree
-whose flow, constraint and RTL files equal that commit. T is
-``signoff run --only timing`` on the same layout at commit 1aae34c, in the
-run record "Hold at FF on the stream inputs, and the hold ECO". S is the whole
-sign-off run at commit bbe3ec4, in the run record "Whole sign-off of the
-four-lane block", on the layout before the output fence took in the queue's
-logic and before the hold ECO. R is ``make signoff`` on a clean checkout of
-commit de1fc5f (release 1.0), whose layout equals that of H byte for byte, in
-the run record "Sign-off of release 1.0". The block's drop is taken from R.
-
-Release 1.1 changed the lanes' state word path and the placement density,
-so its layout differs from that of H. ``make signoff`` on a clean checkout
-of release 1.1 rebuilt every view with the same scripts, and ``make
-handoff``'s own checks passed there: each stand-alone SDC read back without
-a warning and timed as its source, and the models compared with the block
-port by port. The tables above were not regenerated from those views, so
-their figures are those of release 1.0's layout, and the block's drop of
-release 1.1 is given in the README.
+H is ``make handoff PNR_THREADS=3`` at commit f4427c5, on release 1.1's
+layout (``6_eco.odb`` and ``final.def``, whose sha256 is
+4f46cf768d10bb14acb96a3bb3a4e7403f174f211270e1848437181488350193, the
+layout that R1 built). The flow, constraint and RTL files of that commit
+equal those of release 1.1 apart from the hand-off scripts. The views in
+``views/`` are those of H. The minimum period path and the ends of the
+``clk`` insertion range were traced in two timing sessions of our own on
+H's database, SPEF and model constraints at SS, which ``make handoff`` does
+not run. R1 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout
+of commit b28c9ca (release 1.1), in the run record "State word release:
+placement and route", section Sign-off. The slacks and the block's drop are
+taken from its sign-off report.
