@@ -29,6 +29,7 @@ four_lanes          sign-off           +42.9     0          -3.15    161 edges  
 global_route        routed             +10.5     0          +3.8     0 edges       0     183,713
 hold_eco            ECO, timing        +33.9     0          +12.8    0 edges       0     183,713
 release_1_1         sign-off           +41.6     0          +12.5    0 edges       0     183,713
+handoff_1_1         hand-off views     +31.8     0          +12.0    0 edges       0     183,713
 drc_v1s3            ECO, deck          n/a       n/a        n/a      0 edges       0     183,713
 release             sign-off           +33.9     0          +12.8    0 edges       0     183,713
 =================== ================== ========= ========== ======== ============= ===== =================
@@ -75,3 +76,7 @@ Records:
   with the new lane, the three changes tried and the density that closed it.
 - ``report_gap.rst``: why the flow's final report reads setup at SS 14 ps
   below sign-off on the release 1.0 layout.
+- ``handoff_1_1.rst``: the hand-off views of release 1.1 committed in
+  ``views/``, the line that names their generator, two builds compared, the
+  rebuilt check of sign-off and the layout stages that the thread count
+  reran.
