@@ -166,3 +166,18 @@ $(LAYOUT_DIR)/placed.png: $(PLACED_DEF) flow/picture.tcl
 $(LAYOUT_DIR)/routed.png: $(FINAL_DEF) flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ \
 		PICTURE_WIRES=1 PICTURE_RESOLUTION=0.9 QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) flow/picture.tcl
+
+# Power at TT by group, kind and threshold voltage flavour, on the final layout with the workload
+# activity and TT parasitics of a sign-off run. It reads finished results and builds nothing, so a
+# layout and a sign-off run elsewhere can be named on the command line.
+POWER_DIR = build/power
+POWER_RUN ?= build/signoff/idc
+POWER_DB ?= $(FINAL_ODB)
+
+.PHONY: power-groups
+
+power-groups:
+	mkdir -p $(POWER_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) POWER_DIR=$(POWER_DIR) POWER_DB=$(POWER_DB) POWER_SDC=$(SDC_FUNC) \
+		POWER_SPEF=$(POWER_RUN)/parasitics/TT.spef POWER_ACTIVITY=$(POWER_RUN)/activity/activity.tcl \
+		$(PNR) flow/power_groups.tcl 2>&1 | tee $(POWER_DIR)/power_groups.log
