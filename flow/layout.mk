@@ -181,3 +181,34 @@ power-groups:
 	PLATFORM_DIR=$(PLATFORM_DIR) POWER_DIR=$(POWER_DIR) POWER_DB=$(POWER_DB) POWER_SDC=$(SDC_FUNC) \
 		POWER_SPEF=$(POWER_RUN)/parasitics/TT.spef POWER_ACTIVITY=$(POWER_RUN)/activity/activity.tcl \
 		$(PNR) flow/power_groups.tcl 2>&1 | tee $(POWER_DIR)/power_groups.log
+
+# The hold ECO's cells by the hold slack that their endpoints had before the ECO. Each mode and corner
+# is timed in a session of its own on the flow's extraction, before the ECO and after it. Like the power
+# target it builds nothing, and the layout may be named on the command line.
+HOLD_ECO_DIR = build/hold_eco
+HOLD_ECO_DEFS = --before-def $(ROUTED_DEF) --after-def $(FINAL_DEF)
+
+.PHONY: hold-eco-split
+
+hold-eco-split: power-groups
+	mkdir -p $(HOLD_ECO_DIR)
+	$(PYTHON) flow/eco_split.py cells $(HOLD_ECO_DEFS) > $(HOLD_ECO_DIR)/cells.txt
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) HOLD_CORNER=$$corner \
+				HOLD_SDC=flow/constraints/idc_$$mode.sdc HOLD_DB=$(LAYOUT_DIR)/5_route.odb \
+				HOLD_SPEF=$(LAYOUT_DIR)/6_eco_before.spef HOLD_OUT=$(HOLD_ECO_DIR)/before_$${mode}_$$corner \
+				$(PNR) flow/hold_endpoints.tcl > $(HOLD_ECO_DIR)/before_$${mode}_$$corner.log 2>&1 || exit 1; \
+			PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) HOLD_CORNER=$$corner \
+				HOLD_SDC=flow/constraints/idc_$$mode.sdc HOLD_DB=$(FINAL_ODB) HOLD_SPEF=$(LAYOUT_DIR)/6_eco.spef \
+				HOLD_CELLS=$(HOLD_ECO_DIR)/cells.txt HOLD_OUT=$(HOLD_ECO_DIR)/after_$${mode}_$$corner \
+				$(PNR) flow/hold_endpoints.tcl > $(HOLD_ECO_DIR)/after_$${mode}_$$corner.log 2>&1 || exit 1; \
+		done; \
+	done
+	grep -H 'worst slack' $(HOLD_ECO_DIR)/*.log
+	$(PYTHON) flow/eco_split.py split $(HOLD_ECO_DEFS) --out $(HOLD_ECO_DIR)/cells.tsv \
+		$(foreach vt,L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(foreach mode,func shift,--fast $(HOLD_ECO_DIR)/before_$(mode)_fast_endpoints.txt \
+			--slow $(HOLD_ECO_DIR)/before_$(mode)_slow_endpoints.txt) \
+		$(foreach corner,fast slow,--cells $(HOLD_ECO_DIR)/after_func_$(corner)_cells.txt) \
+		--power $(POWER_DIR)/power_instances.json | tee $(HOLD_ECO_DIR)/split.txt
