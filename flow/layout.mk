@@ -212,3 +212,15 @@ hold-eco-split: power-groups
 			--slow $(HOLD_ECO_DIR)/before_$(mode)_slow_endpoints.txt) \
 		$(foreach corner,fast slow,--cells $(HOLD_ECO_DIR)/after_func_$(corner)_cells.txt) \
 		--power $(POWER_DIR)/power_instances.json | tee $(HOLD_ECO_DIR)/split.txt
+
+# Windows that the deck read in each draw of sign-off's drc runs on one layout, the distinct ones over
+# all draws and those holding M2, each finished run's markers by stock and other rules, and its time
+# and memory from the console log. Draws and logs are given as NAME=PATH.
+DRC_DRAWS ?=
+DRC_DRAW_LOGS ?=
+
+.PHONY: drc-draws
+
+drc-draws:
+	$(GDS_PYTHON) flow/drc_draws.py $(foreach draw,$(DRC_DRAWS),--draw $(draw)) \
+		$(foreach log,$(DRC_DRAW_LOGS),--log $(log)) | tee build/drc_draws.txt
