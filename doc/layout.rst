@@ -230,3 +230,94 @@ it, where any difference from the source constraints' report fails it.
 ``flow/check_views.py`` checks the abstract and the GDS, and
 ``flow/compare_model.py`` compares the models with the block port by port
 (see the integration notes).
+
+Power by group
+--------------
+
+Sign-off gives the block's power as one total at TT (0.7 V, 25 C) on the
+workload test. ``make power-groups`` (``flow/power_groups.tcl``) breaks that
+figure down on a final layout. It reads the TT libraries of both flavours and
+the SRAMs' Liberty, the final database, the TT parasitics of a sign-off run
+and the functional SDC, which gives the clocks, the drive and the load. It
+then sets every pin to the activity that the same sign-off run recorded in
+the workload test and calls ``report_power``. Every connected pin must have an
+activity, or the script stops. ``POWER_RUN`` names the sign-off run and
+``POWER_DB`` the database.
+
+On release 1.1's layout, with release 1.1's sign-off run, the groups are
+(run record "Power by group on release 1.1"):
+
+=========================== ========= ========= ======== =========
+Group (mW)                  Internal  Switching Leakage  Total
+=========================== ========= ========= ======== =========
+Clock network               3.150     5.334     0.003    8.487
+Registers                   15.918    0.407     0.040    16.364
+Combinational logic         2.740     3.680     0.174    6.593
+SRAMs, from their Liberty   84.863    1.590     3.867    90.321
+All, from Liberty           106.671   11.011    4.083    121.766
+SRAMs, as specified                                      162.000
+Sign-off's total                                         283.766
+=========================== ========= ========= ======== =========
+
+The clock network is every cell whose outputs all carry a clock: the tree
+buffers, the clock gates and the ``ring_clk`` tree. The registers are the scan
+flops, and the SRAMs are the 30 macros. The clock, register and combinational
+rows and the kinds of the total agree with sign-off's own figures to
+0.001 mW. Sign-off's total then adds the SRAM power of the specification,
+8 mW for each of the four 256x256 macros and 5 mW for each of the 26 2048x39
+ones, on top of what their Liberty gives. So the SRAMs count twice in the
+283.8 mW of the README. Their Liberty charges 1.345 pJ on every rising and
+falling clock edge whatever the access, which makes 84.9 mW of the 90.3 mW.
+If the specified figure is meant to replace the models' own, the block takes
+193.4 mW. Outside the SRAMs the registers take the most, almost all of it
+internal power, and the clock network comes second.
+
+The flavours of the 111,310 logic instances (no fill, decap, tap or macro) are:
+
+======== =========== ====== =========== ====== ============ ======
+Flavour  Instances   Share  Area (um2)  Share  Leakage (uW) Share
+======== =========== ====== =========== ====== ============ ======
+LVT      103,160     92.7%  14,080.3    94.1%  128.9        59.5%
+SLVT     8,150       7.3%   880.6       5.9%   87.5         40.5%
+RVT      0           0      0           0      0            0
+All      111,310            14,960.9           216.4
+======== =========== ====== =========== ====== ============ ======
+
+An SLVT cell leaks about nine times as much as an LVT one on average
+(10.7 nW against 1.25 nW), so the 7.3% of SLVT instances make 40% of the
+logic's leakage. Still, the logic leaks only 0.22 mW, and the SRAMs' Liberty
+gives 3.87 mW. The 208,440 fill, decap and tap cells (200,846 LVT and 7,594
+SLVT, 46,644 um2) have no leakage in the TT libraries.
+
+The hold ECO's cells
+~~~~~~~~~~~~~~~~~~~~
+
+``make hold-eco-split`` times the routed database before the ECO
+(``5_route.odb``) on the extraction that the ECO itself read, and the final
+database on its own extraction, in both modes at SS and at FF, each corner in
+a session of its own. It follows the hold paths through every cell that the
+ECO added or resized to their endpoints, and sorts the cells by the worst
+slack that those endpoints had before the ECO at either corner
+(``flow/eco_split.py``). Area and leakage come from the power run above.
+
+On release 1.1's layout (run record "Power by group on release 1.1"):
+
+============================ ====== ==== ======= ========= ============ ========== =============
+Endpoints before the ECO     Cells  New  Resized Endpoints Worst FF, SS Area (um2) Leakage (nW)
+============================ ====== ==== ======= ========= ============ ========== =============
+Missing hold                 0      0    0       0         n/a          0          0
+Under the 5 ps margin        1      1    0       1         +1.3, +5.5   0.102      2.3
+At or over the margin        83     66   17      108       +9.9, +27.6  6.546      98.9
+All                          84     67   17      109                    6.648      101.2
+============================ ====== ==== ======= ========= ============ ========== =============
+
+No endpoint missed hold before the ECO in either mode at either corner. The
+worst was ``g_lane[2].u_lane.waiting[45]`` from ``scan_in[2]``, at +1.3 ps at
+FF and +5.5 ps at SS, and one new BUFx4 in front of it is the only cell the
+margin asked for. The other 83 cells (64 new BUFx2, two new BUFx4 and 17
+resized buffers) sit on the paths to 108 endpoints that had between +9.9 and
++117 ps at FF: 72 SRAM address and data pins, 32 scan inputs and four data
+inputs. The resized cells had 1.3 um2, so the ECO adds 5.4 um2 in all. Its 84
+cells take under 0.05% of the logic's area and leakage, and 8.5 uW at TT in
+the workload. The ECO raised the worst hold at FF from +1.3 ps to +12.0 ps in
+the flow's extraction, which sign-off reads as +12.5 ps.
