@@ -31,6 +31,7 @@ hold_eco            ECO, timing        +33.9     0          +12.8    0 edges    
 release_1_1         sign-off           +41.6     0          +12.5    0 edges       0     183,713
 drc_v1s3            ECO, deck          n/a       n/a        n/a      0 edges       0     183,713
 release             sign-off           +33.9     0          +12.8    0 edges       0     183,713
+power_1_1           release, power     n/a       n/a        +12.0    0 edges       0     183,713
 =================== ================== ========= ========== ======== ============= ===== =================
 
 Records:
@@ -75,3 +76,6 @@ Records:
   with the new lane, the three changes tried and the density that closed it.
 - ``report_gap.rst``: why the flow's final report reads setup at SS 14 ps
   below sign-off on the release 1.0 layout.
+- ``power_1_1.rst``: release 1.1's power at TT by group, kind and threshold
+  voltage flavour against sign-off's total, and the hold ECO's cells split by
+  the slack of their endpoints before the ECO.
