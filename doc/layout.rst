@@ -265,8 +265,8 @@ flops, and the SRAMs are the 30 macros. The clock, register and combinational
 rows and the kinds of the total agree with sign-off's own figures to
 0.001 mW. Sign-off's total then adds the SRAM power of the specification,
 8 mW for each of the four 256x256 macros and 5 mW for each of the 26 2048x39
-ones, on top of what their Liberty gives. So the SRAMs count twice in the
-283.8 mW of the README. Their Liberty charges 1.345 pJ on every rising and
+ones, on top of what their Liberty gives. So the SRAMs count twice in
+sign-off's 283.8 mW. Their Liberty charges 1.345 pJ on every rising and
 falling clock edge whatever the access, which makes 84.9 mW of the 90.3 mW.
 If the specified figure is meant to replace the models' own, the block takes
 193.4 mW. Outside the SRAMs the registers take the most, almost all of it
