@@ -49,6 +49,8 @@ args = parser.parse_args()
 logs = dict(entry.split("=", 1) for entry in args.log)
 every = set()
 every_m2 = set()
+every_finished = set()
+common = None
 findings = []
 for entry in args.draw:
     name, folder = entry.split("=", 1)
@@ -69,8 +71,10 @@ for entry in args.draw:
         log = window.with_suffix(".log")
         if log.exists() and "DECK FINISHED" in log.read_text():
             finished += 1
+            every_finished.add(signature)
     every |= signatures
     every_m2 |= m2
+    common = signatures if common is None else common & signatures
     figures = run_time(pathlib.Path(logs[name]) if name in logs else None)
     print(f"draw {name}: {len(windows)} windows, {len(signatures)} distinct, {len(m2)} with M2, "
           f"{finished} read to the end; wall {figures.get('wall', '-')}, "
@@ -111,6 +115,7 @@ for entry in args.draw:
         for place in places[rule]:
             findings.append(f"{name} {rule} {place}")
 
-print(f"all draws: {len(every)} distinct windows, {len(every_m2)} distinct windows with M2")
+print(f"all draws: {len(every)} distinct windows, {len(every_m2)} distinct windows with M2, "
+      f"{len(common)} in every draw, {len(every_finished)} distinct windows read to the end")
 for finding in findings:
     print(f"beyond stock: {finding}")
