@@ -76,13 +76,16 @@ for entry in args.draw:
     every_m2 |= m2
     common = signatures if common is None else common & signatures
     figures = run_time(pathlib.Path(logs[name]) if name in logs else None)
+    if figures:
+        spent = f"wall {figures['wall']}, peak {figures['peak_gb']:.2f} GB, exit {figures['exit']}"
+    else:
+        spent = "no time figures in the log"
     print(f"draw {name}: {len(windows)} windows, {len(signatures)} distinct, {len(m2)} with M2, "
-          f"{finished} read to the end; wall {figures.get('wall', '-')}, "
-          f"peak {figures.get('peak_gb', 0):.2f} GB, exit {figures.get('exit', '-')}")
+          f"{finished} read to the end; {spent}")
 
     report_path = folder / "report.json"
     if not report_path.exists():
-        print("  no report: the run has not finished")
+        print("  no report.json: the run is still going or was stopped")
         continue
     check = json.loads(report_path.read_text())["checks"].get("drc")
     if check is None:

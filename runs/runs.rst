@@ -32,6 +32,7 @@ release_1_1         sign-off           +41.6     0          +12.5    0 edges    
 drc_v1s3            ECO, deck          n/a       n/a        n/a      0 edges       0     183,713
 release             sign-off           +33.9     0          +12.8    0 edges       0     183,713
 power_1_1           release, power     n/a       n/a        +12.0    0 edges       0     183,713
+drc_draws_1_1       release, deck      n/a       n/a        n/a      0 edges       0     183,713
 =================== ================== ========= ========== ======== ============= ===== =================
 
 Records:
@@ -79,3 +80,5 @@ Records:
 - ``power_1_1.rst``: release 1.1's power at TT by group, kind and threshold
   voltage flavour against sign-off's total, and the hold ECO's cells split by
   the slack of their endpoints before the ECO.
+- ``drc_draws_1_1.rst``: five deck draws on the release 1.1 layout, the
+  windows they cut and read, and why they add no marker to the release run.
