@@ -40,6 +40,10 @@ which leaves out the windows over the macros.
 
 ::
 
+    REL=/var/cache/idc-rel11b
+    make drc-draws DRC_DRAWS="default=$REL/drc-default seed1=$REL/drc-1 seed2=$REL/drc-2 seed3=$REL/drc-3 seed4=$REL/drc-4" \
+        DRC_DRAW_LOGS="default=/var/cache/drc-logs/drc-default.log seed1=/var/cache/drc-logs/drc-1.log ..."
+
     draw default: 368 windows, 368 distinct, 267 with M2, 50 read to the end; no time figures in the log
     draw seed1: 368 windows, 368 distinct, 279 with M2, 50 read to the end; no time figures in the log
     all draws: 874 distinct windows, 478 distinct windows with M2, 147 in every draw, 50 distinct windows read to the end
