@@ -76,6 +76,12 @@ that sign-off drops, such as those where a clip cuts a shape. The release run
 judged those windows and found no marker beyond the stock classes, so the
 five runs add nothing to what release 1.1's sign-off read.
 
+The script's reading of a finished run was tried on the release run's own
+folder, where it gave the pass and 269,627 markers in 17 stock rules, as the
+report does. With one line taken out of a copy of that run's marker list it
+stopped with ``269626 markers in stock rules listed, the report counts
+269627``.
+
 Not checked
 -----------
 
