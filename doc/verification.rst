@@ -141,9 +141,12 @@ values.
 
 When a mark's CONTROL differs from the current value, the bench writes it
 while the previous image is halfway in, and holds the stream at the mark
-until 40 ring cycles after the write's response. The new value therefore
-reaches the image it is meant for, and the image in flight shows that it
-kept its own settings.
+until 10 ring cycles after the write's response. The node hands the value
+to ``clk`` a few ring cycles after the write, well before the response has
+passed the three behavioral nodes, so the new value reaches the image it is
+meant for, and the image in flight shows that it kept its own settings.
+After the last output beat of a case the bench waits 200 ``clk`` cycles
+before it reads the counters.
 
 Throughput figures
 ------------------
@@ -159,6 +162,11 @@ short image the lanes are still working ahead while the window runs, and the
 rate comes out higher than the lanes can sustain. An eight-strip image with
 the window from strip 1 to strip 7 read 1,170 at four lanes, against 1,006
 with the 24 strips, and 1,003 with 32. The goal is at least 1,600.
+
+Strips 0 to 5 of the workload are flat, so the fill takes little decoding.
+The output of strip 6 waits for strip 9, and strips 6 to 9 are textured, so
+the lanes reach the window in the same state as with a textured image from
+the top.
 
 ``worst_segment_cycles`` is MAX_SEGMENT_CYCLES, read through the ring after
 the last pixel. The goal is at most 10,000.
@@ -177,10 +185,11 @@ Review cases are the ids of the design review table.
      - backpressure
      - review cases
    * - ``workload``
-     - A 2048 x 192 image at 12 bits, lossless at about 5.8 coded bits a
-       pixel (24 strips, 192 segments), streamed without gaps. Every
-       pixel, then the counters. Prints ``FIGURE pixels_per_kcycle`` and
-       ``FIGURE worst_segment_cycles`` (below)
+     - A 2048 x 192 image at 12 bits (24 strips, 192 segments), flat in
+       strips 0 to 5 and lossless at about 5.8 coded bits a pixel below,
+       streamed without gaps. Every pixel, then the counters. Prints
+       ``FIGURE pixels_per_kcycle`` and ``FIGURE worst_segment_cycles``
+       (below)
      - 3% low
      - R5, R8, R10, P1
    * - ``lossless``
@@ -270,9 +279,10 @@ Review cases are the ids of the design review table.
      - 30% low
      - R2, P6
    * - ``flat``
-     - Eight 128 x 32 images with LANE_MASK set to one lane each, so every
+     - Four 128 x 32 images with LANE_MASK set to one lane each, so every
        lane decodes a flat segment right after a textured one, then a
-       256 x 32 image on all lanes whose strips alternate textured and flat,
+       256 x 32 image whose strips alternate textured and flat, on all lanes
+       through a LANE_MASK of absent lanes alone (0x3F0),
        and a 3-bit transition word sent as symbol 7 on lane 2. Two timed
        pictures close the case, each run on every lane alone after a CLEAR:
        a textured 64 x 24 image at 6 bits, and a flat 64 x 24 image at 12
@@ -357,7 +367,19 @@ lanes, with the 24-strip image, it gives 1,006 pixels per 1,000 cycles
 against the 1,600 required, and MAX_SEGMENT_CYCLES reads 8,579 against the
 10,000 allowed (``tests/run_bench.sh`` at the commit that set four lanes).
 The run times in the table above were taken at three lanes with the
-eight-strip workload, and the workload now takes about 11 s.
+eight-strip workload.
+
+The sign-off bench of commit a3fb6be (``signoff run signoff/idc.toml --only
+design,bench,coverage -j 4``) passed all twelve runs, which took 48 s in all
+while the coverage build ran beside them, against 59 s in the release run.
+It read ``pixels_per_kcycle`` 962 and ``worst_segment_cycles`` 9,070 (9,072
+with the workload textured from the top, because the flat strip 6 now
+borders the slowest segment in strip 7), and covered 99.5% of lines and
+98.6% of branches, leaving the same points uncovered as the release run.
+Run one after another from that build on an otherwise quieter machine, the
+twelve runs took 32.0 s, and those of commit 531f70d 42.1 s. The workload
+takes 15.2 s of the 32.0, and its throughput window alone spans 204,343 of
+its 387,455 cycles.
 
 Every check was seen to fail once. The scoreboard flagged nonzero unused
 pixels in the last beat of a row, which the RTL then fixed, and a run against
