@@ -79,5 +79,41 @@ check record rtl/idc_dispatcher.sv \
   "assign candidates[i] = choose_lanes[i] && (ring_room[i] >= words_needed);" \
   "workload backtoback" "record offered while the waiting slot is full"
 
+# mutant 0: the dispatcher closes an image on a lane without asking whether its waiting slot is free
+check close_record rtl/idc_dispatcher.sv \
+  "assign close_candidates[i] = image_lanes[i] && seg_ready[i];" \
+  "assign close_candidates[i] = image_lanes[i];" \
+  "truncation errors mixed" "mutant 0 claim broken"
+
+# mutant 23: the flush after a cut ahead of the first bit plane sends updates with plane as it stands
+check plane_read rtl/idc_lane_parser.sv \
+  "if (flush_block >= blocks || !((truncated || last_stage != 3'd4) && store_used)) begin" \
+  "if (flush_block >= blocks || !(truncated || last_stage != 3'd4)) begin" \
+  "truncation errors" "mutant 23 claim broken"
+
+# mutant 26: a pass cut short still reads the state word of its next block
+check read_after_cut rtl/idc_lane_parser.sv \
+  "assign want_fetch = (phase == PHASE_PASS) && fetch_state == 2'd0 && fetch_block < blocks && !truncated;" \
+  "assign want_fetch = (phase == PHASE_PASS) && fetch_state == 2'd0 && fetch_block < blocks;" \
+  "truncation" "mutant 26 claim broken"
+
+# the claim watches' count check, on a run of a case that the bench does not have, so nothing is decoded
+if [ -z "$only" ] || case "$only" in *" reach "*) true ;; *) false ;; esac; then
+  bench=$(ls "$scratch"/*/out/obj/idc_tb 2>/dev/null | head -1)
+  if [ -z "$bench" ]; then
+    echo "reach: no bench built to run"
+    missed="$missed reach"
+  else
+    "$bench" +test=none +period_ns=0.952 > "$scratch/reach.log" 2>&1
+    if grep -qF "mutant 0 claim watch checked no offer" "$scratch/reach.log" \
+       && grep -qF "mutant 23 claim watch checked no plane window" "$scratch/reach.log"; then
+      echo "reach: caught (reach.log)"
+    else
+      echo "reach: NOT caught"
+      missed="$missed reach"
+    fi
+  fi
+fi
+
 [ -z "$missed" ] || { echo "not caught:$missed"; exit 1; }
 echo "every watch caught its broken design"
