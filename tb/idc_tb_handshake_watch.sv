@@ -22,7 +22,7 @@ module idc_tb_record_watch (
 
   final begin
     // printed after the verdict line, so it starts with "- " as the simulator's report does
-    $display("- %m: mutant 0 claim held over %0d offers", offers);
+    $display("- %m: mutant 0 claim checked over %0d offers", offers);
   end
 endmodule
 

@@ -1,5 +1,5 @@
-// Watches on the claims that make mutants 23 and 26 equivalent, and the run's count of all three
-// claim watches with the record watch for mutant 0; bound by tests/run_bench.sh alone
+// Watches on the claims that make mutants 23 and 26 equivalent, and the end-of-run check of all
+// three claim watches, the record watch being the one for mutant 0; bound by tests/run_bench.sh alone
 
 // Events checked by the claim watches over every lane, read at the end of the run
 package idc_tb_mutant_watch_pkg;
@@ -61,7 +61,7 @@ module idc_tb_plane_watch (
 
   final begin
     // printed after the verdict line, so it starts with "- " as the simulator's report does
-    $display("- %m: mutant 23 claim held in %0d windows of %0d clk cycles from a gaggle to the write from BitDepthAC",
+    $display("- %m: mutant 23 claim checked in %0d windows of %0d clk cycles from a gaggle to the write from BitDepthAC",
              windows, window_cycles);
   end
 endmodule
@@ -116,7 +116,7 @@ module idc_tb_cut_watch (
   end
 
   final begin
-    $display("- %m: mutant 26 claim held after %0d cuts in a pass and %0d before one, over %0d reads of word 0 before the next clear",
+    $display("- %m: mutant 26 claim checked after %0d cuts in a pass and %0d before one, over %0d reads of word 0 before the next clear",
              pass_cuts, other_cuts, reads);
   end
 endmodule
