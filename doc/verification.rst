@@ -71,7 +71,7 @@ These assertions hold in every run:
 - No handshake output is unknown after the first reset, and no field of a
   valid output beat is unknown.
 
-The sign-off bench sees only the ports, so three watches on internal signals
+The sign-off bench sees only the ports, so five watches on internal signals
 are bound in by ``tests/run_bench.sh`` alone:
 
 - the state word watch in each lane (see the lane section on the state
@@ -82,6 +82,8 @@ are bound in by ``tests/run_bench.sh`` alone:
   state_word_cycles``,
 - the record watch in each lane, which fails when the dispatcher offers a
   record while the lane's waiting slot is full,
+- the plane and cut watches in each lane, which check the claims behind
+  mutants 23 and 26 (see "Coverage and mutants"),
 - the request watch on the ring node's two requests to ``clk``, which fails
   when a request falls before its acknowledge was seen or rises while the
   acknowledge is still high.
@@ -483,8 +485,7 @@ and ``ring`` 0.8 s.
        the mutant written in, that read gave 284 against 256.
    * - 0
      - ``seg_ready`` of lane 2 stuck at 1 in its ``accept``
-     - Equivalent. Our own bench's record watch checks the same rule in
-       every run.
+     - Equivalent: argued and asserted, its claim proved (below)
    * - 1
      - bit 0 of lane 3's BitDepthDC stuck at 1 in the third case of the DC
        quantization factor
@@ -492,15 +493,18 @@ and ``ring`` 0.8 s.
    * - 23
      - bit 3 of lane 0's ``plane`` stuck at 1 at the end of a gaggle of DC
        values or AC bit depths
-     - Equivalent
+     - Equivalent: argued and asserted, its claim proved (below)
    * - 26
      - lane 1's ``visit_tran_b`` cleared instead of held on a cut
-     - Equivalent
+     - Equivalent: argued and asserted (below)
 
-Mutant 0 (``rtl/idc_lane.sv`` line 99). The mutant differs from ``accept``
+The line numbers below are those of release 1.1's RTL (commit b28c9ca),
+which the current RTL keeps.
+
+Mutant 0 (``rtl/idc_lane.sv`` line 101). The mutant differs from ``accept``
 only in a cycle where ``seg_valid`` is high and ``seg_ready`` low, and no
-such cycle exists. ``seg_ready`` is ``!waiting_valid`` (line 98), and
-``waiting_valid`` rises only through ``accept`` (lines 139 and 144). In the
+such cycle exists. ``seg_ready`` is ``!waiting_valid`` (line 100), and
+``waiting_valid`` rises only through ``accept`` (lines 141 and 146). In the
 dispatcher, ``seg_valid[i]`` is ``offer`` for the lane held in ``lane``
 (``rtl/idc_dispatcher.sv`` lines 514 and 520), and ``offer`` is high only in
 ``S_SEND`` and ``S_CLOSE_SEND`` (line 523). ``lane`` is written only in
@@ -513,7 +517,7 @@ offering states leave at that edge (lines 575 to 587 and 656 to 671). The
 lanes and the dispatcher share ``reset_n`` (``rtl/idc_top.sv`` lines 148
 and 200), which clears ``waiting_valid`` and puts the dispatcher in
 ``S_IDLE``, as a start of zeros does. A lane whose clock is gated still
-takes the offer, because ``seg_valid`` enables its clock (line 88).
+takes the offer, because ``seg_valid`` enables its clock (line 90).
 
 Mutant 1 (``rtl/idc_lane_parser.sv`` line 863). With bit 0 of
 ``bitdepth_dc`` forced to 1 the compare changes only for an even BitDepthDC
@@ -525,33 +529,33 @@ quantization factor rule of the standard (CCSDS 122.0-B-2, Image Data
 Compression, section 4.3.1) is continuous at that boundary, so its two cases
 give the same value.
 
-Mutant 23 (``rtl/idc_lane_parser.sv`` line 965). The mutated value reaches
+Mutant 23 (``rtl/idc_lane_parser.sv`` line 1052). The mutated value reaches
 ``plane`` only at the end of a gaggle in the ``PHASE_DC, PHASE_DEPTH`` arm
-(lines 890 to 981), so the mutant changes ``plane`` only in those two phases.
-``plane`` is read at line 639 (``stage_0_element``, used in
-``PHASE_STAGE_0``), line 754 (``pass_needed``, taken in
-``PHASE_PASS_END``), lines 1017 to 1068 (``PHASE_STAGE_0`` and
-``PHASE_PASS_END``), line 1140 (``PHASE_PASS``) and line 1194
+(lines 977 to 1068), so the mutant changes ``plane`` only in those two phases.
+``plane`` is read at line 653 (``stage_0_element``, used in
+``PHASE_STAGE_0``), line 841 (``pass_needed``, taken in
+``PHASE_PASS_END``), lines 1103 to 1159 (``PHASE_STAGE_0`` and
+``PHASE_PASS_END``), line 1235 (``PHASE_PASS``) and line 1290
 (``PHASE_FLUSH``). The only way from ``PHASE_DEPTH`` to ``PHASE_STAGE_0``
-writes ``plane`` from ``depth_ac`` at line 970, in the cycle that sets
-``store_used`` (line 969). The flush sends updates only with ``store_used``
-set (line 1181), and every segment starts with it clear (line 858). Line 281
+writes ``plane`` from ``depth_ac`` at line 1057, in the cycle that sets
+``store_used`` (line 1056). The flush sends updates only with ``store_used``
+set (line 1277), and every segment starts with it clear (line 945). Line 287
 copies ``plane`` into ``plane_at_least`` a cycle later, and that reaches only
 the visit registers through ``active``, which a visit start reloads. The
-first visit starts at least two cycles after line 970. So every value the
+first visit starts at least two cycles after line 1057. So every value the
 mutant writes is overwritten before anything reads it.
 
-Mutant 26 (``rtl/idc_lane_parser.sv`` line 1089). The mutant clears
+Mutant 26 (``rtl/idc_lane_parser.sv`` line 1184). The mutant clears
 ``visit_tran_b`` only in a cycle with ``cut`` high, since ``fits`` and
-``cut`` never hold together (lines 667 and 668). The cut sets ``truncated``
-and drops ``have_item`` (line 514), so the visit ends with no further
-element, and no later visit of the segment starts (line 719). Until then the
+``cut`` never hold together (lines 681 and 682). The cut sets ``truncated``
+and drops ``have_item`` (line 529), so the visit ends with no further
+element, and no later visit of the segment starts (line 743). Until then the
 flag reaches only bit 0 of the state word that the visit writes back (lines
-712 and 716). After a cut only the flush reads state words, and it takes
-bits 255:193, 191:129 and 127:65 (lines 1197 to 1203), never bit 0. The drain
-reads words 1 to 7 of each block (``rtl/idc_lane_store.sv`` lines 180 and
-272), never word 0, and the next segment zeroes the store before its first
-visit (``PHASE_CLEAR``, line 886).
+805 and 808). After a cut only the flush reads state words, and it takes
+bits 255:193, 191:129 and 127:65 (lines 1293 to 1299), never bit 0. The drain
+reads words 1 to 7 of each block (``rtl/idc_lane_store.sv`` lines 183 and
+275), never word 0, and the next segment zeroes the store before its first
+visit (``PHASE_CLEAR``, line 973).
 
 ``tests/mutant_proofs.sh`` then tried to prove each of the four equivalent
 to the unmutated RTL with the equivalence tool, at the smallest level that
@@ -599,7 +603,92 @@ four results in 7 minutes 39 s: mutant 0 undecided in 177 s, 1 proved in
 
 The bench, with mutants 0, 23 and 26 each written into all four lanes,
 passes all twelve runs, so none of the three has a killing test. They stay
-survivors, argued in prose above and listed as open in the README.
+survivors, listed as open in the README. All three are argued and asserted:
+our own bench checks the key claim of each on all four lanes in every run.
+The key claims of 0 and 23 were also proved by induction, each on the
+smallest level that holds it, while the step from each claim to the mutant
+stays in prose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 25 17 17 17 17
+
+   * - mutant
+     - claim
+     - assertion
+     - checked in
+     - broken copy
+     - induction
+   * - 0
+     - no cycle with a lane's ``seg_valid`` high and ``seg_ready`` low
+     - record watch ``u_record_watch`` in each lane
+     - every run, from 3 offers (``ring``) to 192 (``workload``)
+     - ``close_record``: caught in ``errors``
+     - claim proved (12 s)
+   * - 23
+     - ``plane`` is not read from a gaggle of DC values or AC bit depths
+       until line 1057 writes it from BitDepthAC
+     - plane watch ``u_plane_watch`` in each parser
+     - every run, from 3 windows (``ring``) to 192 (``workload``)
+     - ``plane_read``: caught in ``errors``
+     - claim proved (111 s)
+   * - 26
+     - from a cut until the next segment's clear zeroes a block's word 0,
+       only the flush reads that word
+     - cut watch ``u_cut_watch`` in each lane
+     - cuts in a pass in ``widths`` (24), ``backtoback`` (36),
+       ``truncation`` (11), ``flat`` (11), ``mixed`` (6) and
+       ``backpressure`` (1); ``errors`` cuts only ahead of the first pass
+       (13 cuts)
+     - ``read_after_cut``: caught in ``truncation``
+     - undecided (no answer in 600 s)
+
+The watches are ``idc_tb_record_watch`` in ``tb/idc_tb_handshake_watch.sv``
+and ``idc_tb_plane_watch`` and ``idc_tb_cut_watch`` in
+``tb/idc_tb_mutant_watch.sv``. A broken claim prints an assertion failure
+that names the mutant. Each watch prints what it checked at the end of the
+run, and the run fails when it saw no offer or no plane window, or when
+``widths``, ``backtoback``, ``truncation`` or ``flat`` saw no cut in a pass.
+The counts above are from ``tests/run_bench.sh`` on all twelve runs at
+commit 1eb917d, in which every run passed with ``FIGURE state_word_cycles
+4``. The cut watch checks every read of word 0 at the SRAM pins, so the
+drain and the update engine are covered, but that the flush takes bits
+255:65 alone is read from the RTL, not asserted. The watches check the
+claims only for the inputs of the twelve runs.
+
+The broken copies are cases of ``tests/watch_selfcheck.sh``, which breaks
+one line of the RTL in a scratch copy: ``close_record`` lets the dispatcher
+close an image on a lane whose waiting slot is full, ``plane_read`` lets
+the flush after a cut ahead of the first bit plane send updates, and
+``read_after_cut`` lets a pass that was cut read its next block's state
+word. One run of the script with all its cases, on the sources of commit
+147310c (the last case with the count wording of commit 1eb917d), caught
+every broken design, the six earlier cases included. ``close_record`` was
+not caught in ``truncation`` or ``mixed``, nor ``plane_read`` in
+``truncation``, because those runs do not reach the case. The same run
+started the bench with a case that it does not have, so that nothing is
+decoded, and the count check failed it as it must.
+
+``tests/mutant_proofs_claims.sh`` tried each claim once by induction with
+the open model checker, on the smallest level that holds it: the dispatcher
+with each lane reduced to a waiting slot that only an accepted offer fills
+(``tests/mutant_proofs/idc_claim_offer.sv``), the parser
+(``tests/mutant_proofs/idc_claim_plane.sv``), and the parser with the lane
+store and the SRAM's read data left free
+(``tests/mutant_proofs/idc_claim_cut.sv``). The runs were made with the
+harnesses of commit 6751210 and 600 s for each claim, on two cores with
+both engines and on one core for PDR alone. Property directed
+reachability (ABC's PDR) proved the claim of 23 in 111 s. k-induction to
+depth 24 failed its induction step on the claims of 0 and 26, then stopped
+with an error while writing its trace, which ended those two runs, so PDR
+was run again alone (``CLAIM_ENGINES="abc pdr"``). It proved the claim of 0
+in 12 s and gave no answer on the claim of 26 within 600 s. k-induction's
+base case found no counterexample from reset within 24 steps on 23 and 26.
+On the broken copies of ``close_record`` and ``plane_read`` (the same line
+broken), PDR found a counterexample in 23 s and 62 s. On that of
+``read_after_cut`` it gave no answer within 300 s, so the claim of 26 was
+not seen to fail there. The equivalence tool has no mode for a property, so
+it was not tried here.
 
 The release run of release 1.1 (commit b28c9ca, run record "State word
 release: placement and route") drew the same four survivors in the
