@@ -189,7 +189,10 @@ Review cases are the ids of the design review table.
        every segment, and random code options. One image has BitDepthAC of 1
        and one ends in a segment of a single block. The generator also checks
        that the model gives back the original image. A twelfth image has no
-       Part 2 in any header, so the default limits apply
+       Part 2 in any header, so the default limits apply. Two 256 x 32
+       images at 8 bits close the run on lane 1 alone (LANE_MASK 0x002),
+       with every packet filled to 2,400 bytes in the first and 4,000 in
+       the second, so each packet waits for the free of the one before
      - 30% low
      -
    * - ``widths``
@@ -283,7 +286,10 @@ Review cases are the ids of the design review table.
    * - ``mixed``
      - Twelve images with random widths (17 to 300), heights, depths,
        signedness, CodeWordLength, code options, header parts, truncation and
-       CONTROL values (LANE_MASK and ALIGN_MSB), from a fixed generator seed
+       CONTROL values (LANE_MASK and ALIGN_MSB), from a fixed generator seed.
+       Then a 256 x 17 image at 12 bits on lane 0 alone (LANE_MASK 0x001),
+       whose block 8 has a stage-4 visit at plane 7 that waits on the
+       update engine after a late checkpoint wrote its refinement bits
      - 30% low
      -
 
@@ -611,10 +617,74 @@ decides whether a stage-4 visit still owes its folded write-back. With
 mutant 100 written into every lane of a copy of the sources at commit
 b7db006, the lane's unit bench (``tests/unit/lane``, ``make budget``) fails
 one of its 24 segments (``wide/15``, one sample error), while ``make``
-there and the top-level ``workload`` with our watches still pass. The
-sign-off bench has no run that reaches the case, so the mutant still
-survives there. Mutant 90 has no killing test. Both are listed as open. Coverage in that run was
-99.5% of lines and 98.6% of branches, and the twelve runs took 59 s. For mutants 25 and 104 the sources were copied with the mutant
+there and the top-level ``workload`` with our watches still pass. Coverage
+in that run was 99.5% of lines and 98.6% of branches, and the twelve runs
+took 59 s. The sign-off bench of that release had no run that reaches
+either case, and two runs now do.
+
+Mutant 90 leaves the lane choice alone. The draw's ``free_write[2]`` is bit 2
+of the packed pointers, which is bit 0 of lane 1's, and the mutated netlist
+writes that flop on a hand-off to lane 1. The pointer selects the entry of
+the queue in which the dispatcher books the ring words of each record it
+hands to the lane. With bit 0 of the flop's output inverted, its own hold
+included, the bit toggles in every cycle without a hand-off, so a
+record's word count lands in an entry picked by the parity of its hand-off
+cycle. Each ``seg_free`` pulse releases what the entry in turn holds, which
+may be an older record's count, or, in an entry never written, all ones as
+the sign-off's simulation starts it, which books one word more instead of
+releasing any. Lane 1's booked room drifts, so a packet that fits can wait
+forever with every lane idle, or be let in over bytes the lane has not
+read. This shows at the ports, so no equivalence proof was tried.
+``lossless`` now ends with two images on lane 1 alone whose packets take
+600 and then 1,000 ring words. No two of them fit the ring together, so
+every packet waits for the free of the one before, and a wrong count either
+stops the stream or lets a packet in over the one before.
+
+Mutant 100 needs a stage-4 visit whose first checkpoint is put off from age
+3 to age 4 by the write half of a sample read-modify-write started in the
+visit's first cycle, so that a refinement bit is already in when it writes,
+and which then waits on the update engine with nothing else to make it write
+its folded word. The unit bench meets it in ``wide/15`` at block 27 and
+plane 6, and no top-level run did. We searched random
+pictures of 256 to 512 x 17 at 10 to 12 bits, decoded on lane 0 alone, for
+one that fails with the mutant in lane 0, and ``mixed`` now ends with one
+of them.
+
+``tests/mutant_kills.py`` writes the two mutants into scratch copies of the
+sources by hand (90 as a flop output with bit 0 inverted, 100 into every
+lane and into lane 0 alone as drawn), builds the two bench files of the
+design description without our watches, and starts each run as sign-off
+does (seed 1, registers without a reset starting at ones). It exits 1 when a
+mutant passes or the clean copy fails, as it did for mutant 90 with
+``--runs ring,mixed``. On the sources and cases of commit 8eda350 it printed
+the lines below (the clean copy was built by the same command in a scratch
+folder and run with ``--reuse``):
+
+.. code-block:: text
+
+    90         lossless        1.0 s  killed    BENCH FAIL too many errors (at 32212348 ps, clk cycle 33836)
+    100-lane0  mixed           1.5 s  killed    BENCH FAIL too many errors (at 70572236 ps, clk cycle 74130)
+    100        mixed           1.3 s  killed    BENCH FAIL too many errors (at 70572236 ps, clk cycle 74130)
+    clean      lossless        1.2 s  passes    BENCH PASS
+    clean      mixed           1.5 s  passes    BENCH PASS
+
+The mutants run of commit 8a49381 (``signoff run signoff/idc.toml --only
+mutants -j 3 --out build/signoff-mutants``, 1,760 s) caught 26 of 30 in the
+all-modules draw, with the same four survivors, and 19 of 20 in control
+logic. ``mixed`` caught 100, and 90 survived, because that commit still had
+the filled packets on lane 2. The bench that sign-off built on its mutated
+netlist in that run, started as its ``runs/90.log.cmd`` starts it but with
+``+test=lossless`` and the cases of commit 8eda350, fails at image 12
+(``pixel mismatch at image 12 row 0 column 19``), because a packet was let
+in over the one before, and passes with no mutant on.
+
+The clean build of the two bench files took ``lossless`` from 34,116 to 57,866 ``clk`` cycles and from 0.81 to 1.16 s of CPU time
+(cases of commit 531f70d against 8eda350, one run each on a loaded
+machine), and ``mixed`` from 64,021 to 80,891 cycles and from 1.22 to
+1.60 s. ``tests/run_bench.sh lossless mixed`` with our watches passes both,
+with ``FIGURE state_word_cycles 4``.
+
+For mutants 25 and 104 the sources were copied with the mutant
 written in by hand (for 25 into lane 3 alone) and built with the two bench
 files of the design description, without our watches. ``flat`` and ``ring``
 failed there as described above, and pass on the RTL as it is.

@@ -77,9 +77,9 @@ Open:
   and found 26 different at the parser's ports, so three rest on the
   arguments in prose. In the control draw, 90 (a dispatcher free-list
   pointer bit inverted, caught in release 1.0) and 100 (the parser's flag of
-  fresh bits written at a checkpoint, inverted) survive. Only the lane's
-  unit bench kills 100 (one budget segment fails), and no test kills 90.
-  Both bars are met (26 of 30 and 18 of 20).
+  fresh bits written at a checkpoint, inverted) survive release 1.1's
+  bench. Both bars are met (26 of 30 and 18 of 20). The bench has since
+  grown two cases that kill them, in `lossless` and `mixed`.
 - The deck reads a sample of the die: its default draw of windows on the
   release 1.1 layout. Release 1.0's layout was read in four draws, about a
   third of its windows.
@@ -152,6 +152,7 @@ scan chains and the reset state. It takes about half an hour. Other targets:
 | `make signoff` | from a clean checkout: synthesis, every layout stage, the ECO, the GDS and hand-off views, then `signoff run signoff/idc.toml` (`SIGNOFF_FLAGS=--release` for the release bars) and our own scan, reset, floorplan, target and bench checks, failing when a state word takes more than four cycles from read to write-back; about two hours with 8 cores |
 | `tests/watch_selfcheck.sh` | shows each bench watch failing on a broken copy of the RTL |
 | `tests/mutant_proofs.sh` | tries to prove release 1.0's four mutant survivors equal to the unmutated RTL (about 10 minutes on 4 cores) |
+| `tests/mutant_kills.py` | writes control mutants 90 and 100 of release 1.1's draw into scratch copies of the RTL and runs the sign-off bench on each, without our watches, expecting every mutant to fail and the clean copy to pass (a build of about 7 minutes on 4 cores for each copy) |
 
 `build/` is a link to a folder under `/var/cache` made by hand.
 
