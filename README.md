@@ -64,34 +64,44 @@ cycles of its read, with the design review's cases S7 to S10),
 constraints for both modes, synthesis, floorplan, power grid, scan swap and
 stitching, placement, clock tree, routing with no global route overflow,
 the hold ECO, the GDS, the hand-off views with stand-alone SDC and the
-timing model compared against the block, and the integration notes. The
-flow's final report reads setup at SS about 14 ps below sign-off because the
-router's own extraction loads short nets more (layout document, "Final
-reports against sign-off").
+timing model compared against the block at SS, TT and FF, and the
+integration notes, whose tables are taken from release 1.1's layout. The
+abstract, the three timing models and the six stand-alone SDC files are
+committed in `views/`, and every sign-off run compares them with the views
+just built (`[[rebuilt]]`). The flow's final report reads setup at SS about
+10 ps below sign-off because the router's own extraction loads short nets
+more (layout document, "Final reports against sign-off").
 
 Open:
 
-- Mutant survivors of release 1.1's draw (verification document): in the
-  all-modules draw the same four as in release 1.0 (0, 1, 23 and 26). The
-  equivalence tool proved 1, left 0 and 23 undecided within their budgets,
-  and found 26 different at the parser's ports, so three rest on the
-  arguments in prose. In the control draw, 90 (a dispatcher free-list
-  pointer bit inverted, caught in release 1.0) and 100 (the parser's flag of
-  fresh bits written at a checkpoint, inverted) survive release 1.1's
-  bench. Both bars are met (26 of 30 and 18 of 20). The bench has since
-  grown two cases that kill them, in `lossless` and `mixed`.
-- The deck reads a sample of the die: its default draw of windows on the
-  release 1.1 layout. Release 1.0's layout was read in four draws, about a
-  third of its windows.
+- Mutant survivors in the all-modules draw (verification document): the
+  same four as in release 1.0 (0, 1, 23 and 26). The equivalence tool
+  proved 1. For 0, 23 and 26 our own bench asserts the key claim of each
+  argument on every lane in every run, and each assertion was seen to fail
+  on a broken copy. The claims of 0 and 23 were proved by induction, that
+  of 26 stayed undecided within 600 s, and the step from each claim to the
+  mutant rests on the argument in prose, so the three stay "argued and
+  asserted".
+- The control survivors of release 1.1's draw, 90 (a dispatcher booking
+  pointer bit inverted) and 100 (the parser's flag of fresh bits written at
+  a checkpoint, inverted), are now killed by new cases in `lossless` and
+  `mixed` (`tests/mutant_kills.py`, verification document).
+- The deck reads a sample of the die. Every draw of windows starts with the
+  same 50 windows, and the seeded draws on release 1.1's layout are
+  recorded as far as they ran (run record "Deck draws on release 1.1").
 - The SRAMs have typical timing views only and the specification's power, so
-  paths through them, the power and the drop are estimates.
-- The hold ECO pads every endpoint to its 5 ps margin, not only those that
-  miss.
-- The bench's twelve runs took 59 s in the release run, against the 40 s
-  that sign-off suggests.
+  paths through them, the power and the drop are estimates. Sign-off's power
+  adds the specified SRAM power to the SRAMs' own Liberty power, so the
+  SRAMs count twice in its total: 283.8 mW is 121.8 mW from Liberty (90.3 mW
+  of it the SRAMs') plus 162 mW as specified (layout document, "Power by
+  group").
+- The hold ECO adds 84 cells, although no endpoint missed hold before it and
+  only one was under its 5 ps margin. The other 83 pad endpoints that had
+  at least 9.9 ps (layout document, "The hold ECO's cells").
+- The bench's twelve runs take more than the 40 s that sign-off suggests.
+  The workload binds, with its window of 204,343 cycles in 387,455.
 - The timing models drop the scan outputs' setup false path, which the top
-  must declare again (see the integration notes). The tables of the
-  integration notes were measured on release 1.0's layout.
+  must declare again (see the integration notes).
 - The new state word path costs throughput: 962 pixels per 1,000 cycles
   against 1,006 in release 1.0, and a visit whose last element is a
   transition word still takes one cycle more (lane specification).
@@ -146,12 +156,15 @@ scan chains and the reset state. It takes about half an hour. Other targets:
 | `make tech floorplan scan place cts route eco` | the layout stages into `build/layout`, the last one the hold ECO on the routed database |
 | `make gds`, `make picture` | the GDS and pictures of the floorplan, placement and routed block |
 | `make handoff` | the hand-off views: database, DEF, GDS, abstract LEF, Liberty at SS, TT and FF, netlist with scan chains, SPEF, the seven-layer technology, and stand-alone SDC for each mode and corner, each read back alone without a warning and timed as its source; the models are compared with the block port by port |
-| `make bench` | the testbench's twelve runs in our own simulator, with the state word, record and request watches |
+| `make bench` | the testbench's twelve runs in our own simulator, with the state word, record, request, plane and cut watches |
 | `make equiv`, `make early` | equivalence and the early sign-off checks |
 | `make scan-sim`, `make xprop`, `make check-targets` | scan shift through every chain, reset state in four states, block targets |
 | `make signoff` | from a clean checkout: synthesis, every layout stage, the ECO, the GDS and hand-off views, then `signoff run signoff/idc.toml` (`SIGNOFF_FLAGS=--release` for the release bars) and our own scan, reset, floorplan, target and bench checks, failing when a state word takes more than four cycles from read to write-back; about two hours with 8 cores |
 | `tests/watch_selfcheck.sh` | shows each bench watch failing on a broken copy of the RTL |
 | `tests/mutant_proofs.sh` | tries to prove release 1.0's four mutant survivors equal to the unmutated RTL (about 10 minutes on 4 cores) |
+| `tests/mutant_proofs_claims.sh` | tries the claims behind mutants 0, 23 and 26 by induction with an open model checker (600 s a claim) |
+| `make views` | copies the hand-off views that sign-off compares into `views/` |
+| `make power-groups`, `make hold-eco-split` | power at TT by group, kind and flavour, and the hold ECO's cells by their endpoints' slack, on a final layout and a sign-off run |
 | `tests/mutant_kills.py` | writes control mutants 90 and 100 of release 1.1's draw into scratch copies of the RTL and runs the sign-off bench on each, without our watches, expecting every mutant to fail and the clean copy to pass (a build of about 7 minutes on 4 cores for each copy) |
 
 `build/` is a link to a folder under `/var/cache` made by hand.
