@@ -180,7 +180,9 @@ ports read about 44 ps tighter in the final report. That matters only in
 therefore the more pessimistic, and sign-off's figures are the ones the
 README gives. The comparison is recorded in ``runs/report_gap.rst``. On the
 layout of release 1.1 the final report reads +31.8 ps and sign-off +41.6 ps
-on different worst paths. That gap was not broken down net by net.
+on the same worst path, ``item_length[1]`` to ``item_option[1]`` in lane 2's
+parser (final report ``6_final_func_slow_setup.txt`` of the release 1.1.1
+build). That gap was not broken down net by net.
 
 GDS
 ---
