@@ -789,6 +789,12 @@ netlist in that run, started as its ``runs/90.log.cmd`` starts it but with
 (``pixel mismatch at image 12 row 0 column 19``), because a packet was let
 in over the one before, and passes with no mutant on.
 
+In release 1.1.1's sign-off run (R2, ``make signoff`` on a clean checkout of
+commit 6dabe20, run record "Release 1.1.1: sign-off from a clean
+checkout") the mutants step caught 26 of 30 in the all-modules draw, with
+the same four survivors, and 20 of 20 in control logic: its list gives
+``test=lossless`` for 90 and ``test=mixed`` for 100.
+
 The clean build of the two bench files took ``lossless`` from 34,116 to 57,866 ``clk`` cycles and from 0.81 to 1.16 s of CPU time
 (cases of commit 531f70d against 8eda350, one run each on a loaded
 machine), and ``mixed`` from 64,021 to 80,891 cycles and from 1.22 to

@@ -34,6 +34,8 @@ drc_v1s3            ECO, deck          n/a       n/a        n/a      0 edges    
 release             sign-off           +33.9     0          +12.8    0 edges       0     183,713
 power_1_1           release, power     n/a       n/a        +12.0    0 edges       0     183,713
 drc_draws_1_1       release, deck      n/a       n/a        n/a      0 edges       0     183,713
+release_1_1_1 R2    sign-off           +41.6     0          +12.5    0 edges       0     183,713
+release_1_1_1 R3    release bars       +41.6     0          +12.5    0 edges       0     183,713
 =================== ================== ========= ========== ======== ============= ===== =================
 
 Records:
@@ -85,5 +87,9 @@ Records:
 - ``power_1_1.rst``: release 1.1's power at TT by group, kind and threshold
   voltage flavour against sign-off's total, and the hold ECO's cells split by
   the slack of their endpoints before the ECO.
-- ``drc_draws_1_1.rst``: five deck draws on the release 1.1 layout, the
-  windows they cut and read, and why they add no marker to the release run.
+- ``drc_draws_1_1.rst``: five deck draws on the release 1.1 layout: a
+  first start stopped after windows 0 to 49, and the finished draws, 874
+  distinct windows with no marker beyond the stock classes.
+- ``release_1_1_1.rst``: ``make signoff`` on a clean checkout of release
+  1.1.1 (R2), the release bars on its build (R3), the hand-over files'
+  hashes, the CI trial, and the starts that ended without a verdict.

@@ -16,11 +16,15 @@ The routed block with four lanes: segment buffers and lane stores at the
 north, band and line stores in the two walls, the transform in the spine and
 the output at the south edge.
 
-**Release 1.1 (commit b28c9ca) is signed off.** `make signoff` on a clean
-checkout of it beside the project folder ended in SIGNOFF PASS with an empty
-`signoff/pending`, its sign-off run being the release run
-(`--release`), and our own scan, reset, floorplan, target and bench checks
-passed (record `runs/release_1_1.rst`). Release 1.1 writes every lane state
+**Release 1.1.1 (commit 6dabe20) is signed off.** It is release 1.1's
+layout with its hand-off completed. `make signoff` on a clean checkout of it
+beside the project folder rebuilt release 1.1's `final.def` and ended in
+`SIGNOFF PASS idc: 30 passed`, with the lock and the committed views
+(`[[rebuilt]]`) judged and an empty `signoff/pending`, and our own scan,
+reset, floorplan, target and bench checks passed (run R2, record
+`runs/release_1_1_1.rst`). The release bars (`signoff run signoff/idc.toml
+--release`) on the same build printed the same verdict with the report's
+`release` true (run R3). Release 1.1 writes every lane state
 word back within four cycles of its read, which release 1.0 (commit
 de1fc5f, still buildable from that commit) listed as a deviation.
 
@@ -28,32 +32,34 @@ de1fc5f, still buildable from that commit) listed as a deviation.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| main clock, setup at SS | 0.952 ns, 30 ps uncertainty, 5% OCV | +41.6 ps | R1, b28c9ca |
-| hold at SS and FF | 8 ps uncertainty | +34.4 ps at SS, +12.5 ps at FF (func and shift) | R1, b28c9ca |
-| shift mode, both clocks 10 ns | met | +5.18 ns setup; hold as in func | R1, b28c9ca |
-| static IR drop | at most 3% a rail | 2.42% on VDD, 2.21% on VSS (estimate: SRAM power as specified) | R1, b28c9ca |
-| router violations | 0 | 0 after routing and after the hold ECO | R1, b28c9ca |
-| DRC | no class beyond a stock block's | no marker beyond the stock classes in the default draw of 368 of 1,840 windows | R1, b28c9ca |
-| LVS | clean | clean (7 of 7; metal traced to the cell pins, no device extraction for the kit) | R1, b28c9ca |
-| sustained throughput | at least 819 pixels a 1,000 cycles | 962 (4 lanes) | R1, b28c9ca |
-| worst segment decode | at most 10,000 cycles | 9,072 | R1, b28c9ca |
-| state word, read to write-back | at most 4 cycles | 4 (own bench, every run) | R1, b28c9ca |
-| size | about 80,000 instances | 84,548 synthesized cells, 111,310 logic instances placed | R1, b28c9ca |
-| die area | at most 183,713 um2 | 183,713 um2 (231.1 x 794.9 um) | R1, b28c9ca |
-| SLVT share | at most 25% of instances | 7.3% | R1, b28c9ca |
-| outline | about 3.5:1, 62% starting utilization | core 3.49:1, 61.7% at start, 63.8% placed | R1, b28c9ca |
-| pins | stream and ring input north, outputs south, none east or west | met | R1, b28c9ca |
-| layers | signals on M2 to M7, supply pins on M7 | met | R1, b28c9ca |
-| coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | R1, b28c9ca |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | R1, b28c9ca |
-| scan | 16 chains, every flop but the reset synchronizers' | 16 chains (11 of 1,003, 4 of 1,004, and 86 on ring_clk), shifted through in simulation | R1, b28c9ca |
-| power | (recorded) | 283.8 mW at TT with the SRAMs at their specified power (estimate) | R1, b28c9ca |
+| main clock, setup at SS | 0.952 ns, 30 ps uncertainty, 5% OCV | +41.6 ps | R2, 6dabe20 |
+| hold at SS and FF | 8 ps uncertainty | +34.4 ps at SS, +12.5 ps at FF (func and shift) | R2, 6dabe20 |
+| shift mode, both clocks 10 ns | met | +5.18 ns setup; hold as in func | R2, 6dabe20 |
+| static IR drop | at most 3% a rail | 2.42% on VDD, 2.21% on VSS (estimate: SRAM power as specified) | R2, 6dabe20 |
+| router violations | 0 | 0 after routing and after the hold ECO | R2, 6dabe20 |
+| DRC | no class beyond a stock block's | no marker beyond the stock classes in the default draw of 368 of 1,840 windows; none either in seeds 1 to 4, which with it read 874 distinct windows (record "Deck draws on release 1.1") | R2, 6dabe20; seeds on R2's build |
+| LVS | clean | clean (7 of 7; metal traced to the cell pins, no device extraction for the kit) | R2, 6dabe20 |
+| sustained throughput | at least 819 pixels a 1,000 cycles | 962 (4 lanes) | R2, 6dabe20 |
+| worst segment decode | at most 10,000 cycles | 9,070 | R2, 6dabe20 |
+| state word, read to write-back | at most 4 cycles | 4 (own bench, every run) | R2, 6dabe20 |
+| size | about 80,000 instances | 84,548 synthesized cells, 111,310 logic instances placed | R2, 6dabe20 |
+| die area | at most 183,713 um2 | 183,713 um2 (231.1 x 794.9 um) | R2, 6dabe20 |
+| SLVT share | at most 25% of instances | 7.3% | R2, 6dabe20 |
+| outline | about 3.5:1, 62% starting utilization | core 3.49:1, 61.7% at start, 63.8% placed | R2, 6dabe20 |
+| pins | stream and ring input north, outputs south, none east or west | met | R2, 6dabe20 |
+| layers | signals on M2 to M7, supply pins on M7 | met | R2, 6dabe20 |
+| coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | R2, 6dabe20 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | R2, 6dabe20 |
+| scan | 16 chains, every flop but the reset synchronizers' | 16 chains (11 of 1,003, 4 of 1,004, and 86 on ring_clk), shifted through in simulation | R2, 6dabe20 |
+| power | (recorded) | 283.7 mW at TT with the SRAMs at their specified power (estimate) | R2, 6dabe20 |
 
-R1 is `make signoff` on a clean checkout of commit b28c9ca, which is release
-1.1, run beside the project folder with the sign-off run in its release
-mode (`SIGNOFF_FLAGS=--release`) and nothing else on the machine (record
-`runs/release_1_1.rst`). The figures of sign-off are also in
-`runs/signoff.csv`. Release 1.0's figures are in `runs/release.rst`.
+R2 is `make signoff` on a clean checkout of commit 6dabe20, which is release
+1.1.1, run beside the project folder (record `runs/release_1_1_1.rst`).
+`runs/signoff.csv` holds the figures that sign-off's record check compares
+each run with, some of them still release 1.0's, and R2's lie within its
+bounds (17 of 17 items). Release 1.1's figures,
+from the same layout, are in `runs/release_1_1.rst` and release 1.0's in
+`runs/release.rst`.
 
 ## Closed and open
 
@@ -82,24 +88,30 @@ Open:
   of 26 stayed undecided within 600 s, and the step from each claim to the
   mutant rests on the argument in prose, so the three stay "argued and
   asserted".
-- The control survivors of release 1.1's draw, 90 (a dispatcher booking
-  pointer bit inverted) and 100 (the parser's flag of fresh bits written at
-  a checkpoint, inverted), are now killed by new cases in `lossless` and
-  `mixed` (`tests/mutant_kills.py`, verification document).
-- The deck reads a sample of the die. Every draw of windows starts with the
-  same 50 windows, and the seeded draws on release 1.1's layout are
-  recorded as far as they ran (run record "Deck draws on release 1.1").
+- Control mutants 90 (a dispatcher booking pointer bit inverted) and 100
+  (the parser's flag of fresh bits written at a checkpoint, inverted), which
+  survived release 1.1's draw, are caught in R2 by `lossless` and `mixed`,
+  20 of 20 in control logic. The catch of 100 rests on one picture of
+  `mixed`, found by a search, whose stage-4 visit meets the case only by the
+  lane's timing; a change to that timing can lose it, as 90 was lost
+  between releases 1.0 and 1.1 (verification document).
+- The deck reads a sample of the die. The default draw and seeds 1 to 4
+  read 874 distinct windows of 1,840 on release 1.1's layout, 478 of them
+  with M2, and found no marker beyond the stock classes; the other 966
+  windows were not read (run record "Deck draws on release 1.1").
 - The SRAMs have typical timing views only and the specification's power, so
   paths through them, the power and the drop are estimates. Sign-off's power
   adds the specified SRAM power to the SRAMs' own Liberty power, so the
-  SRAMs count twice in its total: 283.8 mW is 121.8 mW from Liberty (90.3 mW
-  of it the SRAMs') plus 162 mW as specified (layout document, "Power by
-  group").
+  SRAMs count twice in its total: release 1.1's 283.8 mW is 121.8 mW from
+  Liberty (90.3 mW of it the SRAMs') plus 162 mW as specified (layout
+  document, "Power by group"); R2 reads 283.7 mW on the shorter bench's
+  workload.
 - The hold ECO adds 84 cells, although no endpoint missed hold before it and
   only one was under its 5 ps margin. The other 83 pad endpoints that had
   at least 9.9 ps (layout document, "The hold ECO's cells").
-- The bench's twelve runs take more than the 40 s that sign-off suggests.
-  The workload binds, with its window of 204,343 cycles in 387,455.
+- The bench's twelve runs take more than the 40 s that sign-off suggests:
+  53 s in R2 (59 s in release 1.1's run). The workload binds, with its
+  window of 204,343 cycles in 387,455.
 - The timing models drop the scan outputs' setup false path, which the top
   must declare again (see the integration notes).
 - The new state word path costs throughput: 962 pixels per 1,000 cycles
@@ -109,6 +121,15 @@ Open:
   from another encoder.
 
 ## Releases
+
+Release 1.1.1 is commit 6dabe20. It is release 1.1's RTL and layout (the
+same `final.def`) with the hand-off completed: the views committed in
+`views/` and compared by every sign-off run, the integration notes on
+release 1.1's views, the claim watches of mutants 0, 23 and 26, the bench
+cases that catch control mutants 90 and 100, a shorter bench, and the power
+by group and the hold ECO's cells recorded. `make signoff` on a clean
+checkout of it printed `SIGNOFF PASS idc: 30 passed; not applicable: frozen, antenna, levels, faults` (run R2, record `runs/release_1_1_1.rst`), and the release bars on its build
+printed the same (run R3).
 
 Release 1.1 is commit b28c9ca. It changes the lane's state word path so that
 every state word goes back within four cycles of its read, places at a
