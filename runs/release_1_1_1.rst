@@ -189,6 +189,10 @@ CI
 CI on a clean clone of commit 6dabe20 with an empty home folder, ``HOME=/tmp/emptyhome
 bash .ci/run``, from 14:54 to 15:16 beside R2's build: ``14 passed, 0
 failed`` in 21:53 wall, peak resident memory 3.6 GB.
+The same on a clean clone of commit fc1e933, which adds this record and
+the README's release 1.1.1 to 6dabe20, from 18:46 to 19:10 with nothing
+else running: ``14 passed, 0 failed`` in 24:14 wall, peak resident memory
+3.7 GB.
 
 Not run
 -------
