@@ -49,6 +49,14 @@ reason = "the scan chains are swapped in and stitched by the layout after the fi
 # block's pins, so no sources are named
 [power]
 workload = "test=workload"
+# Power over the workload's throughput window, the one behind pixels_per_kcycle: the bench
+# starts it at the first beat of image 0's row 48 and ends it at the first beat of row 144.
+# In the workload run those beats are accepted at the rising edges that end clk cycles
+# 102,073 and 306,416; the clock starts low with a first rising edge at half a period, so
+# cycle C ends at (C + 0.5) x 0.952 ns: 97,173.97 and 291,708.51 ns, taken to the nanosecond
+# inside the window
+from_ns = 97174
+to_ns = 291708
 
 [[crossing]]
 scheme = "reset"
