@@ -8,8 +8,19 @@ module idc_sram_2048x39 (
   output logic [38:0] read_data
 );
 
+  // The macro takes its clock-edge energy whether or not a cycle accesses it, so its clock
+  // runs only in cycles with enable high. Nothing in it is scanned, so the test enable is tied low.
+  logic gated_clk;
+
+  idc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (1'b0),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram7_2048x39 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
