@@ -182,6 +182,16 @@ power-groups:
 		POWER_SPEF=$(POWER_RUN)/parasitics/TT.spef POWER_ACTIVITY=$(POWER_RUN)/activity/activity.tcl \
 		$(PNR) flow/power_groups.tcl 2>&1 | tee $(POWER_DIR)/power_groups.log
 
+# Each SRAM group's access duty and Liberty clock power in the same sign-off run's activity
+.PHONY: sram-duty
+
+sram-duty:
+	mkdir -p $(POWER_DIR)
+	$(PYTHON) flow/sram_duty.py --activity $(POWER_RUN)/activity/activity.tcl \
+		--instances $(POWER_RUN)/power/instances.tsv $(foreach macro,$(MACROS),--liberty $(LIB_DIR)/$(macro).lib) \
+		> $(POWER_DIR)/sram_duty.txt
+	cat $(POWER_DIR)/sram_duty.txt
+
 # The hold ECO's cells by the hold slack that their endpoints had before the ECO. Each mode and corner
 # is timed in a session of its own on the flow's extraction, before the ECO and after it. Like the power
 # target it builds nothing, and the layout may be named on the command line.
