@@ -96,7 +96,7 @@ def main():
     if sorted(grouped) != sorted(macros):
         extra = sorted(set(macros) - set(grouped))
         absent = sorted(set(grouped) - set(macros))
-        sys.exit(f"SRAM instances differ from the groups: not grouped {extra}, not placed {absent}")
+        sys.exit(f"SRAM instances differ from the groups: in no group {extra}, not in the list {absent}")
     for macro, cell in macros.items():
         if cell not in energy:
             sys.exit(f"no Liberty given for {cell} ({macro})")
