@@ -36,6 +36,7 @@ power_1_1           release, power     n/a       n/a        +12.0    0 edges    
 drc_draws_1_1       release, deck      n/a       n/a        n/a      0 edges       0     183,713
 release_1_1_1 R2    sign-off           +41.6     0          +12.5    0 edges       0     183,713
 release_1_1_1 R3    release bars       +41.6     0          +12.5    0 edges       0     183,713
+power_base_1_2      release, power     n/a       n/a        n/a      0 edges       0     183,713
 =================== ================== ========= ========== ======== ============= ===== =================
 
 Records:
@@ -93,3 +94,6 @@ Records:
 - ``release_1_1_1.rst``: ``make signoff`` on a clean checkout of release
   1.1.1 (R2), the release bars on its build (R3), the hand-over files'
   hashes, the CI trial, and the starts that ended without a verdict.
+- ``power_baseline_1_2.rst``: sign-off's power on release 1.1.1's layout in
+  the workload's throughput window, by group and kind against the whole run,
+  and each SRAM group's access duty and clock power.
