@@ -145,7 +145,11 @@ Hold ECO
 
 ``make eco`` mends hold at FF on the routed database. It loads the fast
 corner alone with the extracted parasitics, removes the fill, and repairs hold
-with a margin of 5 ps over the 8 ps uncertainty. Every old cell is locked
+with a margin of 5 ps over the 8 ps uncertainty. The margin is given to the
+repair as extra hold uncertainty, with the repair's own margin just under 0,
+because at a margin of 0 or more the repair also pads endpoints that it judges
+narrow for coupling and variation, which the SDC's derates and uncertainty
+already cover (run record "Hold ECO without padding"). Every old cell is locked
 while the new and resized ones are legalized. The wires of each net on a
 changed cell are destroyed and routed again, globally and in detail with the
 same V1 blockages, and the rows are filled again. The stage extracts the
@@ -322,4 +326,7 @@ resized buffers) sit on the paths to 108 endpoints that had between +9.9 and
 inputs. The resized cells had 1.3 um2, so the ECO adds 5.4 um2 in all. Its 84
 cells take under 0.05% of the logic's area and leakage, and 8.5 uW at TT in
 the workload. The ECO raised the worst hold at FF from +1.3 ps to +12.0 ps in
-the flow's extraction, which sign-off reads as +12.5 ps.
+the flow's extraction, which sign-off reads as +12.5 ps. With the margin
+given as uncertainty, the ECO on the same routed database adds two buffers
+and leaves the worst hold at FF at +9.9 ps (run record "Hold ECO without
+padding").
