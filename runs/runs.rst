@@ -36,6 +36,7 @@ power_1_1           release, power     n/a       n/a        +12.0    0 edges    
 drc_draws_1_1       release, deck      n/a       n/a        n/a      0 edges       0     183,713
 release_1_1_1 R2    sign-off           +41.6     0          +12.5    0 edges       0     183,713
 release_1_1_1 R3    release bars       +41.6     0          +12.5    0 edges       0     183,713
+hold_eco_1_2        ECO, timing        +31.8     0          +9.9     n/a           0     183,713
 =================== ================== ========= ========== ======== ============= ===== =================
 
 Records:
@@ -93,3 +94,6 @@ Records:
 - ``release_1_1_1.rst``: ``make signoff`` on a clean checkout of release
   1.1.1 (R2), the release bars on its build (R3), the hand-over files'
   hashes, the CI trial, and the starts that ended without a verdict.
+- ``hold_eco_1_2.rst``: why the hold ECO padded endpoints that met its
+  margin, the margin given to the repair as hold uncertainty, and the ECO on
+  release 1.1.1's routed database with two buffers.
