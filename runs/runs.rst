@@ -37,6 +37,7 @@ drc_draws_1_1       release, deck      n/a       n/a        n/a      0 edges    
 release_1_1_1 R2    sign-off           +41.6     0          +12.5    0 edges       0     183,713
 release_1_1_1 R3    release bars       +41.6     0          +12.5    0 edges       0     183,713
 power_base_1_2      release, power     n/a       n/a        n/a      0 edges       0     183,713
+hold_eco_1_2        ECO, timing        +31.8     0          +9.9     n/a           0     183,713
 =================== ================== ========= ========== ======== ============= ===== =================
 
 Records:
@@ -97,3 +98,6 @@ Records:
 - ``power_baseline_1_2.rst``: sign-off's power on release 1.1.1's layout in
   the workload's throughput window, by group and kind against the whole run,
   and each SRAM group's access duty and clock power.
+- ``hold_eco_1_2.rst``: why the hold ECO padded endpoints that met its
+  margin, the margin given to the repair as hold uncertainty, and the ECO on
+  release 1.1.1's routed database with two buffers.
