@@ -63,3 +63,30 @@ check-targets:
 	$(PYTHON) flow/check_targets.py --def $(TARGETS_DEF) --netlist $(TARGETS_NETLIST) --lef $(TECH_LEF) \
 		--summary $(LAYOUT_DIR)/floorplan.json --scan $(LAYOUT_DIR)/scan_chains.txt \
 		--pdn flow/pdn.tcl --place flow/place.tcl
+
+# Registers behind clock gates, and the ungated banks with the duty of their enables over the
+# workload's throughput window, counted in a simulation of the flattened RTL
+GATING_DIR = build/gating
+GATING_WINDOW_FIRST = 102073
+GATING_WINDOW_END = 306416
+
+.PHONY: register-gating
+
+register-gating: $(SYNTH_NETLIST)
+	mkdir -p $(GATING_DIR)
+	$(PYTHON) tests/gating/register_banks.py share --netlist $(SYNTH_NETLIST) | tee $(GATING_DIR)/share.txt
+	yosys -q -l $(GATING_DIR)/analysis.log -p "read_verilog -lib tests/gating/cell_stubs.v; \
+		read_slang $(RTL_FILES) --top $(TOP); hierarchy -top $(TOP); proc; flatten; opt_expr; opt_clean; \
+		memory; opt_dff -nosdff; write_json $(GATING_DIR)/flat.json; write_rtlil $(GATING_DIR)/flat.il" > /dev/null
+	$(PYTHON) tests/gating/register_banks.py expose --json $(GATING_DIR)/flat.json --rtlil $(GATING_DIR)/flat.il \
+		--rtlil-out $(GATING_DIR)/observed.il --monitor $(GATING_DIR)/monitor.sv --registers $(GATING_DIR)/registers.json
+	yosys -q -p "read_rtlil $(GATING_DIR)/observed.il; bwmuxmap; bmuxmap; demuxmap; \
+		write_verilog -noattr $(GATING_DIR)/$(TOP)_flat.v" > /dev/null
+	$(SIM_BUILD) --timescale $(BENCH_TIMESCALE) --top-module $(BENCH_TOP) --Mdir $(GATING_DIR)/obj -o $(BENCH_TOP) \
+		$(wildcard tb/models/*.sv) $(GATING_DIR)/$(TOP)_flat.v $(BENCH_FILES) $(GATING_DIR)/monitor.sv \
+		> $(GATING_DIR)/build.log 2>&1
+	$(GATING_DIR)/obj/$(BENCH_TOP) +test=workload +period_ns=0.952 +window_first=$(GATING_WINDOW_FIRST) \
+		+window_end=$(GATING_WINDOW_END) > $(GATING_DIR)/workload.log 2>&1
+	$(PYTHON) tests/gating/register_banks.py report --registers $(GATING_DIR)/registers.json \
+		--log $(GATING_DIR)/workload.log --first $(GATING_WINDOW_FIRST) --end $(GATING_WINDOW_END) \
+		| tee $(GATING_DIR)/report.txt
