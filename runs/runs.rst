@@ -36,6 +36,7 @@ power_1_1           release, power     n/a       n/a        +12.0    0 edges    
 drc_draws_1_1       release, deck      n/a       n/a        n/a      0 edges       0     183,713
 release_1_1_1 R2    sign-off           +41.6     0          +12.5    0 edges       0     183,713
 release_1_1_1 R3    release bars       +41.6     0          +12.5    0 edges       0     183,713
+register_gating_1_2 synthesis, bench   +12 est   n/a        n/a      n/a           n/a   n/a
 =================== ================== ========= ========== ======== ============= ===== =================
 
 Records:
@@ -93,3 +94,7 @@ Records:
 - ``release_1_1_1.rst``: ``make signoff`` on a clean checkout of release
   1.1.1 (R2), the release bars on its build (R3), the hand-over files'
   hashes, the CI trial, and the starts that ended without a verdict.
+- ``register_gating_1_2.rst``: the registers behind clock gates and the
+  ungated banks with the duty of their enables in the workload, and the four
+  dispatcher banks gated on that report. Synthesis only, with the
+  estimate's slack in the WNS column.
