@@ -182,6 +182,23 @@ power-groups:
 		POWER_SPEF=$(POWER_RUN)/parasitics/TT.spef POWER_ACTIVITY=$(POWER_RUN)/activity/activity.tcl \
 		$(PNR) flow/power_groups.tcl 2>&1 | tee $(POWER_DIR)/power_groups.log
 
+# The clock network's power by tree level, clock gate and cell type, from a final DEF and the instance
+# power of make power-groups, checked against report_power's own clock group. Like power-groups it
+# builds nothing, so the inputs may be named on the command line.
+CLOCK_POWER_DEF ?= $(FINAL_DEF)
+CLOCK_POWER_INSTANCES ?= $(POWER_DIR)/power_instances.json
+CLOCK_POWER_GROUPS ?= $(POWER_DIR)/power_groups.txt
+CLOCK_POWER_OUT ?= $(POWER_DIR)/clock_power.txt
+
+.PHONY: clock-power
+
+clock-power:
+	mkdir -p $(dir $(CLOCK_POWER_OUT))
+	$(PYTHON) flow/clock_power.py --def $(CLOCK_POWER_DEF) --power $(CLOCK_POWER_INSTANCES) \
+		--groups $(CLOCK_POWER_GROUPS) > $(CLOCK_POWER_OUT).part
+	mv $(CLOCK_POWER_OUT).part $(CLOCK_POWER_OUT)
+	cat $(CLOCK_POWER_OUT)
+
 # Each SRAM group's access duty and Liberty clock power in the same sign-off run's activity
 .PHONY: sram-duty
 
