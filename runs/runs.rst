@@ -38,6 +38,7 @@ release_1_1_1 R2    sign-off           +41.6     0          +12.5    0 edges    
 release_1_1_1 R3    release bars       +41.6     0          +12.5    0 edges       0     183,713
 power_base_1_2      release, power     n/a       n/a        n/a      0 edges       0     183,713
 hold_eco_1_2        ECO, timing        +31.8     0          +9.9     n/a           0     183,713
+clock_power_1_2     gated SRAMs, power n/a       n/a        n/a      n/a           n/a   183,713
 =================== ================== ========= ========== ======== ============= ===== =================
 
 Records:
@@ -101,3 +102,6 @@ Records:
 - ``hold_eco_1_2.rst``: why the hold ECO padded endpoints that met its
   margin, the margin given to the repair as hold uncertainty, and the ECO on
   release 1.1.1's routed database with two buffers.
+- ``clock_power_1_2.rst``: the clock network's power by tree level, part,
+  clock gate and cell type on release 1.1.1's layout and on the layout with
+  the SRAM clock gates, checked against the clock group of the power report.
