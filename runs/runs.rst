@@ -39,6 +39,7 @@ release_1_1_1 R3    release bars       +41.6     0          +12.5    0 edges    
 power_base_1_2      release, power     n/a       n/a        n/a      0 edges       0     183,713
 hold_eco_1_2        ECO, timing        +31.8     0          +9.9     n/a           0     183,713
 register_gating_1_2 synthesis, bench   +12 est   n/a        n/a      n/a           n/a   n/a
+clock_power_1_2     gated SRAMs, power n/a       n/a        n/a      n/a           n/a   183,713
 =================== ================== ========= ========== ======== ============= ===== =================
 
 Records:
@@ -106,3 +107,6 @@ Records:
   ungated banks with the duty of their enables in the workload, and the four
   dispatcher banks gated on that report. Synthesis only, with the
   estimate's slack in the WNS column.
+- ``clock_power_1_2.rst``: the clock network's power by tree level, part,
+  clock gate and cell type on release 1.1.1's layout and on the layout with
+  the SRAM clock gates, checked against the clock group of the power report.
