@@ -141,10 +141,34 @@ Not run or not checked
   and sign-off's power were not run on the gated RTL, so the saving is an
   estimate and the new gates' enable timing is only the synthesis estimate's.
 - The own bench was not rerun on f76102f. Its workload run on 3c723c4 puts
-  the window at clk cycles 102,073 to 306,405 against 306,416 in the
-  requirements. The flattened netlist of f76102f ends it at 306,405 in our
-  simulator too, so the 11 cycles are likely older than this change
-  (possibly the SRAM gating before it), but that was not confirmed.
+  the window at clk cycles 102,073 to 306,405, where sign-off's run of the
+  netlist reads 306,416. The 11 cycles are older than both gating changes:
+  our bench on commit 20fb32c, before the SRAM gates, gives 102,073 to
+  306,405 as well, and the open simulator gives 102,101 to 306,436 on
+  20fb32c and on b4d44de alike. The runs differ by simulator, not by design,
+  which is listed as open in the README.
 - The register names in the table come from a rule of the script (the wire
   of the register's own instance). Those of memories mapped by Yosys and of
   the 16 bits without a public name were not checked by hand.
+
+Layout, and the gates taken out again
+-------------------------------------
+
+With the four dispatcher gates on top of the SRAM gates (commit 32f0846),
+``make synth && make handoff`` stopped at the route stage:
+
+::
+
+    Error: route.tcl, 70 global route overflow: 6 gcell edges over their adjusted capacity
+
+The six edges lie at 36 to 43 um by 633 to 637 um, beside the clock pin
+corner of lane 0's store, over by one track each. In an 18 x 16 um box
+there the clock tree stage had placed 2,477 cells, 994 of them hold buffers
+on the store's address and data pins, which the gated SRAM clock needs (record
+"SRAM clock gates on the layout"). The same RTL without the dispatcher gates
+routed without overflow. So the crowding comes from the SRAM gates' hold
+buffers, and the dispatcher gates only moved the placement enough to tip it.
+Their estimated 0.9 mW does not pay for a layout that no longer routes, so
+release 1.2 leaves them out (``rtl/idc_dispatcher.sv`` back to its form
+before 3c723c4). The report and its make target stay, and the four banks
+stay first in line once the SRAMs' hold buffers are cut.
