@@ -72,7 +72,8 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha $(SYNTH_NETLIST) $(PLACED_DEF)
 
 # Our own bench run, with the simulation models of the kit's macros and clock gate, and the watches
 # on internal signals that the sign-off bench cannot have
-BENCH_WATCHES = tb/idc_tb_state_watch.sv tb/idc_tb_mutant_watch.sv tb/idc_tb_handshake_watch.sv
+BENCH_WATCHES = tb/idc_tb_state_watch.sv tb/idc_tb_mutant_watch.sv tb/idc_tb_handshake_watch.sv \
+	tb/idc_tb_sram_gate_watch.sv
 
 bench: $(BENCH_DIR)/passed
 

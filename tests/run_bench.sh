@@ -1,5 +1,5 @@
 #!/bin/sh
-# Build the top-level testbench with the state word, handshake and mutant claim watches and run every case; logs go to build/tb/
+# Build the top-level testbench with the state word, handshake, mutant claim and SRAM gate watches and run every case; logs go to build/tb/
 set -e
 cd "$(dirname "$0")/.."
 
@@ -15,6 +15,7 @@ models=$(ls tb/models/*.sv)
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -O2 -j 4 \
   --top-module idc_tb -Mdir $out/obj -o idc_tb \
   $models $sources tb/idc_tb_ring_node.sv tb/idc_tb.sv tb/idc_tb_state_watch.sv tb/idc_tb_mutant_watch.sv tb/idc_tb_handshake_watch.sv \
+  tb/idc_tb_sram_gate_watch.sv \
   > $out/build.log 2>&1 \
   || { tail -30 $out/build.log; exit 1; }
 
