@@ -1,9 +1,9 @@
 #!/bin/sh
 # Shows that each watch of the bench fails on a design that breaks its rule. Each case copies the
-# sources into a scratch folder, breaks one line of the RTL there, runs tests/run_bench.sh on the
-# copy with the named runs, and expects the watch's own message in a log. The checkout is not
-# changed. Usage: tests/watch_selfcheck.sh [scratch folder [case ...]]; exits 1 if a watch stays
-# silent.
+# sources into a scratch folder, breaks one line of the RTL or one bind of a watch there, runs
+# tests/run_bench.sh on the copy with the named runs, and expects the watch's own message in a
+# log. The checkout is not changed. Usage: tests/watch_selfcheck.sh [scratch folder [case ...]];
+# exits 1 if a watch stays silent.
 set -u
 cd "$(dirname "$0")/.."
 scratch=${1:-build/watch_selfcheck}
@@ -96,6 +96,29 @@ check read_after_cut rtl/idc_lane_parser.sv \
   "assign want_fetch = (phase == PHASE_PASS) && fetch_state == 2'd0 && fetch_block < blocks && !truncated;" \
   "assign want_fetch = (phase == PHASE_PASS) && fetch_state == 2'd0 && fetch_block < blocks;" \
   "truncation" "mutant 26 claim broken"
+
+# the 2048x39 gate drops its clock on writes, so a write reaches a macro with its clock gated
+check sram_gate_write rtl/idc_sram_2048x39.sv \
+  ".enable      (enable)," \
+  ".enable      (enable & ~write)," \
+  "ring" "while the macro's clock is gated"
+
+# the 256x256 gate's test enable tied high, so the lane stores' clocks run in idle cycles
+check sram_gate_idle rtl/idc_sram_256x256.sv \
+  ".test_enable (1'b0)," \
+  ".test_enable (1'b1)," \
+  "ring" "without an access"
+
+# the SRAM gate watch left off the lane stores, so it sees 26 macros
+check sram_gate_count tb/idc_tb_sram_gate_watch.sv \
+  "bind idc_sram_256x256 idc_tb_sram_gate_watch u_gate_watch (
+  .clk       (clk),
+  .gated_clk (gated_clk),
+  .enable    (enable),
+  .write     (write)
+);" \
+  "" \
+  "ring" "SRAM gate watch on 26 macros, not 30"
 
 # the claim watches' count check, on a run of a case that the bench does not have, so nothing is decoded
 if [ -z "$only" ] || case "$only" in *" reach "*) true ;; *) false ;; esac; then
