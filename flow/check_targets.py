@@ -21,6 +21,10 @@ FOLLOWERS = re.compile(r"^(BUF|HB|INV)")
 
 # Gates besides the one in each lane: the gather, the transform engine and the output
 SHARED_CLOCK_GATES = 3
+# One gate in front of each SRAM macro, with its test enable tied low
+SRAM_MACROS = 30
+TIE_LOW = re.compile(r"^TIELO")
+CONSTANT_LOW = {"1'b0", "1'h0"}
 
 
 def read_netlist(path):
@@ -117,7 +121,7 @@ def check_layers(checks, def_path, tech_lef):
     checks.expect(not wrong, f"signal vias between M1 and M7 ({', '.join(sorted(metals))})", f"also on {wrong}")
 
 
-def check_clock_gates(checks, instances):
+def check_clock_gates(checks, design, instances):
     driver = {}
     loads = defaultdict(list)
     for name, (master, pins) in instances.items():
@@ -153,13 +157,20 @@ def check_clock_gates(checks, instances):
         return count
 
     gates = sorted(name for name, (master, _) in instances.items() if master.startswith("ICG"))
+    macros = sorted(name for name, (master, _) in instances.items() if master.startswith("fakeram7_"))
+    macro_clocks = {(name, "clk") for name in macros}
+    sram_gates = [name for name in gates if macro_clocks & set(loads.get(instances[name][1]["GCLK"], []))]
+    logic_gates = [name for name in gates if name not in sram_gates]
+
+    # Gates of the registers
     lanes = {match for name in instances for match in re.findall(r"^g_lane\[(\d+)\]", name)}
     expected = len(lanes) + SHARED_CLOCK_GATES
-    checks.expect(len(gates) == expected, f"{expected} clock gates, one a lane and {SHARED_CLOCK_GATES} shared",
-                  f"found {len(gates)}")
+    checks.expect(len(logic_gates) == expected,
+                  f"{expected} clock gates of registers, one a lane and {SHARED_CLOCK_GATES} shared",
+                  f"found {len(logic_gates)}")
 
     wrong = []
-    for name in gates:
+    for name in logic_gates:
         pins = instances[name][1]
         test, test_inverted = source(pins["SE"])
         clock, clock_inverted = source(pins["CLK"])
@@ -168,7 +179,52 @@ def check_clock_gates(checks, instances):
         if clock != "clk" or clock_inverted:
             wrong.append(f"{name} clock from {clock}")
         print(f"      {name}: {gated_flops(pins['GCLK'])} flops")
-    checks.expect(not wrong, "every clock gate runs from clk with its test enable on scan_en", "; ".join(wrong[:4]))
+    checks.expect(not wrong, "every clock gate of registers runs from clk with its test enable on scan_en",
+                  "; ".join(wrong[:4]))
+
+    # Gates of the SRAM macros, in the netlist
+    checks.expect(len(macros) == SRAM_MACROS and len(sram_gates) == SRAM_MACROS,
+                  f"{SRAM_MACROS} SRAM macros, each behind a clock gate",
+                  f"found {len(macros)} macros and {len(sram_gates)} gates driving a macro clock")
+    wrong = []
+    for name in sram_gates:
+        pins = instances[name][1]
+        clock, clock_inverted = source(pins["CLK"])
+        if clock != "clk" or clock_inverted:
+            wrong.append(f"{name} clock from {clock}")
+        gated = loads.get(pins["GCLK"], [])
+        if len(gated) != 1:
+            wrong.append(f"{name} drives {len(gated)} pins")
+        test = pins["SE"]
+        if test not in CONSTANT_LOW and not (test in driver and TIE_LOW.match(instances[driver[test]][0])):
+            wrong.append(f"{name} test enable on {test}, not a tie-low cell")
+    ungated = sorted(set(macros) - {inst for name in sram_gates for inst, _ in loads[instances[name][1]["GCLK"]]})
+    wrong += [f"{name} clock not from a gate of its own" for name in ungated]
+    checks.expect(not wrong, "every SRAM gate runs from clk, drives one macro clock pin alone and has its "
+                  "test enable tied low in the netlist", "; ".join(wrong[:4]))
+
+    # The same gates in the DEF, whose names escape the brackets
+    def_nets = defaultdict(dict)
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            def_nets[inst.replace("\\", "")][pin] = net
+    members = {net: [(inst.replace("\\", ""), pin) for inst, pin in connections]
+               for net, connections in design["nets"].items()}
+    masters = {name.replace("\\", ""): comp["master"] for name, comp in design["components"].items()}
+    wrong = []
+    for name in sram_gates:
+        nets = def_nets.get(name, {})
+        others = [(inst, pin) for inst, pin in members.get(nets.get("GCLK"), []) if inst != name]
+        if len(others) != 1 or others[0][1] != "clk" or not masters.get(others[0][0], "").startswith("fakeram7_"):
+            wrong.append(f"{name} gated clock on {others[:3]}")
+        ties = [inst for inst, pin in members.get(nets.get("SE"), [])
+                if pin == "L" and TIE_LOW.match(masters.get(inst, ""))]
+        if len(ties) != 1:
+            wrong.append(f"{name} test enable net {nets.get('SE')} without a tie-low cell")
+    checks.expect(not wrong, "in the DEF every SRAM gate drives one macro clock pin alone and has its test "
+                  "enable on a tie-low cell", "; ".join(wrong[:4]))
+    print(f"      SRAM gates: {len(sram_gates)}, test enables on "
+          f"{len({instances[name][1]['SE'] for name in sram_gates})} tie nets")
 
 
 def main():
@@ -207,7 +263,7 @@ def main():
     floorplan.check_settings(checks, args.lef, args.pdn, args.place)
     check_layers(checks, args.def_file, args.lef)
     floorplan.check_chains(checks, design, args.scan)
-    check_clock_gates(checks, instances)
+    check_clock_gates(checks, design, instances)
 
     print(f"{checks.passes} passed, {checks.failures} failed")
     sys.exit(1 if checks.failures else 0)
