@@ -1,9 +1,10 @@
 Scan and clock gating
 =====================
 
-The idc block has full scan in 16 chains and 7 clock gates. Every flop but
-the eight of the four reset synchronizers is a scan flop, and every clock gate
-is held open by ``scan_en``, so a shift clocks the whole block. This page
+The idc block has full scan in 16 chains, 7 clock gates in front of
+registers and one in front of each of the 30 SRAM macros. Every flop but the
+eight of the four reset synchronizers is a scan flop, and every register
+gate is held open by ``scan_en``, so a shift clocks every scan flop. This page
 describes the scan and clock gating as they were built on the placed layout,
 and the three checks that we run on them beside sign-off.
 
@@ -55,7 +56,7 @@ Clock gating
 
 Each clock gate is an ICGx2 cell behind ``rtl/idc_clock_gate.sv``. The cell
 latches ``enable | test_enable`` while its clock is low, and ``test_enable`` is
-``scan_en`` at every gate. The functional enables also include the inverted
+``scan_en`` at every register gate. The functional enables also include the inverted
 synchronous reset, so a gated register sees clock edges while its reset is
 asserted.
 
@@ -73,6 +74,28 @@ behind a gate. The other 2,685 run on the ungated clocks: 1,272 in the
 dispatcher, 911 in the transform outside the level engine and the output, 340
 in the status registers, 76 in the segment buffer and the 86 of the ring node
 on ``ring_clk``.
+
+The SRAM wrappers (``rtl/idc_sram_2048x39.sv`` and
+``rtl/idc_sram_256x256.sv``) put a gate in front of the macro's clock, with
+the access enable (the macro's ``ce_in``) as its enable. The macro takes its
+clock-edge energy in idle cycles too, so its clock now runs only in cycles
+that access it. Nothing in a macro is on a chain, so the test enable of these
+30 gates is tied low. Synthesis ties them to one TIELO cell, and the layout
+gives each gate a TIELOx1 of its own (``..._u_icg_330`` and so on). Note that
+during shift the access enables follow the shifting flops, so a macro can
+still be clocked and written with any data. The read data reaches only the
+capture, which we do not run.
+
+============================================== ============ =====
+Wrapper                                        Macro        Gates
+============================================== ============ =====
+``g_lane[0..3].u_lane.u_store.u_sram``         256x256      4
+``u_segment_buffer.g_macro[0..1].u_ram``       2048x39      2
+``u_transform.u_band_store.g_macro[0..15]``    2048x39      16
+``u_transform.u_line_store.g_macro[0..7]``     2048x39      8
+============================================== ============ =====
+
+Each gate is ``u_clock_gate.u_icg`` inside the wrapper.
 
 Checks
 ------
@@ -190,8 +213,14 @@ requirements instead of those that the floorplan step recorded. It adds these:
 - The DEF and the netlist hold the same cells.
 - No layer or via above M7 appears anywhere in the DEF, and on a routed DEF
   every signal wire is on M2 to M7.
-- There is one clock gate in each lane plus three (7 with four lanes), each
-  clocked from ``clk`` and with its test enable on ``scan_en``.
+- There is one register clock gate in each lane plus three (7 with four
+  lanes), each clocked from ``clk`` and with its test enable on ``scan_en``.
+- Each of the 30 SRAM macros has a gate of its own. The gate is clocked from
+  ``clk``, its output drives the macro's ``clk`` pin and nothing else, and
+  its test enable is tied low. Tied low means that the ``SE`` net is driven
+  by the ``L`` pin of a TIELO cell (or is a constant ``1'b0`` in the
+  netlist). The netlist and the DEF are both checked, and a gate counts as an
+  SRAM gate when its output reaches a macro's clock pin.
 
 ================================= ==========================================
 Target                            Placed layout, earlier eight-lane block
@@ -209,6 +238,26 @@ clock gates                       11, all on ``scan_en``
 All 22 checks pass. A copy of the DEF with every LVT INVx1 changed to SLVT
 fails two of them, at an SLVT share of 36.2% and on the cell counts against
 the netlist.
+
+With the SRAM gates of commit b4d44de, the check of commit 278a93a passes
+25 of 25 on the placed layout and 27 of 27 on the final layout of that
+commit's build (``make check-targets`` with ``TARGETS_DEF`` and
+``TARGETS_NETLIST`` set to ``final.def`` and ``final.v``). It found 7
+register gates and 30 SRAM gates, whose test enables sit on 30 tie nets. Two
+hand-edited copies of the placed layout fail as they must:
+
+.. code-block:: text
+
+   FAIL  in the DEF every SRAM gate drives one macro clock pin alone and has its test enable on a tie-low cell:
+         g_lane[0].u_lane.u_store.u_sram.u_clock_gate.u_icg gated clock on [(...u_macro, 'clk'),
+         ('g_lane[0].u_lane.u_parser.ac_width[0]$_DFFE_PP_', 'CLK')]; ... test enable net net330 without a tie-low cell
+   FAIL  every SRAM gate runs from clk, drives one macro clock pin alone and has its test enable tied low in the
+         netlist: g_lane[0].u_lane.u_store.u_sram.u_clock_gate.u_icg test enable on scan_en, not a tie-low cell
+
+In the DEF copy the gated clock of lane 0's store also reaches a flop and its
+tie cell is taken off the ``SE`` net, and in the netlist copy that ``SE`` pin
+is moved onto ``scan_en``. The check needs a DEF, so it was not run on the
+synthesized netlist alone.
 
 What is not checked
 -------------------

@@ -342,7 +342,8 @@ the models. They also carry up to 94 fF of pin capacitance (``scan_out[0]``),
 the wire from their last buffer to the pin.
 
 ``scan_en`` is held by case analysis in both modes and is buffered inside as
-a tree to every scan flop and clock gate. Timed on its own from the pin (run
+a tree to every scan flop and every clock gate of registers (the SRAM gates
+have their test enable tied low). Timed on its own from the pin (run
 H), it must be stable over this window around each clock edge at the clock
 pin:
 

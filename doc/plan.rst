@@ -284,8 +284,10 @@ simulation allows for it.
 
 Clock gates are ICG cells behind the ``idc_clock_gate`` wrapper, with the test
 enable on ``scan_en``: one for each lane, the gather, the transform's level
-engine, which the three levels share, and the output. SRAMs, clock gates and synchronizers each sit behind a wrapper
-module.
+engine, which the three levels share, and the output. Each SRAM wrapper also
+gates its macro's clock with the access enable, with the test enable tied
+low, because the macros are not scanned. SRAMs, clock gates and
+synchronizers each sit behind a wrapper module.
 
 Floorplan
 ---------
