@@ -71,7 +71,7 @@ These assertions hold in every run:
 - No handshake output is unknown after the first reset, and no field of a
   valid output beat is unknown.
 
-The sign-off bench sees only the ports, so five watches on internal signals
+The sign-off bench sees only the ports, so six watches on internal signals
 are bound in by ``tests/run_bench.sh`` alone:
 
 - the state word watch in each lane (see the lane section on the state
@@ -86,14 +86,96 @@ are bound in by ``tests/run_bench.sh`` alone:
   mutants 23 and 26 (see "Coverage and mutants"),
 - the request watch on the ring node's two requests to ``clk``, which fails
   when a request falls before its acknowledge was seen or rises while the
-  acknowledge is still high.
+  acknowledge is still high,
+- the SRAM gate watch in both SRAM wrappers, on all 30 macros (below).
+
+SRAM gate watch
+~~~~~~~~~~~~~~~
+
+Each SRAM wrapper gates its macro's clock with the access enable. The watch
+``idc_tb_sram_gate_watch`` (``tb/idc_tb_sram_gate_watch.sv``) is bound into
+``idc_sram_2048x39`` and ``idc_sram_256x256`` and holds every macro to these
+rules:
+
+- A cycle with ``enable`` or ``write`` high at the rising ``clk`` edge must
+  give the macro's clock a rising edge.
+- A cycle without an access must leave the macro's clock low.
+- No cycle gives the macro's clock two edges.
+
+The gated clock rises in the same time step as ``clk``, and the simulator may
+run the watch before or after the gate's output changes. So the watch
+samples the access at the rising edge of ``clk`` and looks for the gated edge
+at the falling edge, when it has surely come.
+
+At the end of a run the watch prints one line with the run's ``clk`` cycles
+and, for each group of macros, the number of macros, clock edges and
+accesses. The run fails with ``BENCH FAIL`` unless the watch was bound to
+exactly 30 macros. The workload at commit 87abd17 (``make bench``, 387,288
+``clk`` cycles) gave these counts, with edges equal to accesses in every
+group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - macros
+     - accesses
+     - cycles with an access
+   * - lane store (256x256)
+     - 4
+     - 863,910
+     - 55.8%
+   * - segment buffer (2048x39)
+     - 2
+     - 109,823
+     - 14.2%
+   * - band store (2048x39)
+     - 16
+     - 522,240
+     - 8.4%
+   * - line store (2048x39)
+     - 8
+     - 1,038,592
+     - 33.5%
+   * - all
+     - 30
+     - 2,534,565
+     - 21.8%
+
+The share is taken over the macros of a group and the whole run, fill and
+drain included, not over the window of the power figure. ``make bench``
+took 47.0 s before the watch was added (commit b4d44de) and 43.8 s with it,
+each time with the build and all twelve runs passing. The machine was
+shared, and the workload alone took 24.2 and 24.6 s of CPU time without the
+watch against 22.2 and 27.1 s with it, so the difference is within the
+noise.
 
 ``tests/watch_selfcheck.sh`` breaks one line of the RTL in a scratch copy for
 each case and expects that watch's message in the runs it names. The state
 word watch has four cases: the next read picks the block still in its
 visit, a last write-back left to the cycle after a visit end at age 4, a
 word read ahead of an element that was not taken kept for a later visit, and
-a last write-back that never comes.
+a last write-back that never comes. The SRAM gate watch has three, each
+caught in ``ring``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - case
+     - broken copy
+     - message
+   * - ``sram_gate_write``
+     - the 2048x39 gate enabled by ``enable & ~write``, so writes get no
+       clock edge
+     - access ... while the macro's clock is gated
+   * - ``sram_gate_idle``
+     - the 256x256 gate's test enable tied high, so the lane stores are
+       clocked in every cycle
+     - macro clock edge ... without an access
+   * - ``sram_gate_count``
+     - the watch's bind into ``idc_sram_256x256`` taken out
+     - SRAM gate watch on 26 macros, not 30
 
 Running the bench
 -----------------
