@@ -89,6 +89,33 @@ are bound in by ``tests/run_bench.sh`` alone:
   acknowledge is still high,
 - the SRAM gate watch in both SRAM wrappers, on all 30 macros (below).
 
+``tests/watch_selfcheck.sh`` breaks one line of the RTL, or one bind of a
+watch, in a scratch copy for each case and expects that watch's message in the runs it names. The state
+word watch has four cases: the next read picks the block still in its
+visit, a last write-back left to the cycle after a visit end at age 4, a
+word read ahead of an element that was not taken kept for a later visit, and
+a last write-back that never comes. The SRAM gate watch has three, each
+caught in ``ring``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - case
+     - broken copy
+     - message
+   * - ``sram_gate_write``
+     - the 2048x39 gate enabled by ``enable & ~write``, so writes get no
+       clock edge
+     - access ... while the macro's clock is gated
+   * - ``sram_gate_idle``
+     - the 256x256 gate's test enable tied high, so the lane stores are
+       clocked in every cycle
+     - macro clock edge ... without an access
+   * - ``sram_gate_count``
+     - the watch's bind into ``idc_sram_256x256`` taken out
+     - SRAM gate watch on 26 macros, not 30
+
 SRAM gate watch
 ~~~~~~~~~~~~~~~
 
@@ -150,32 +177,36 @@ shared, and the workload alone took 24.2 and 24.6 s of CPU time without the
 watch against 22.2 and 27.1 s with it, so the difference is within the
 noise.
 
-``tests/watch_selfcheck.sh`` breaks one line of the RTL in a scratch copy for
-each case and expects that watch's message in the runs it names. The state
-word watch has four cases: the next read picks the block still in its
-visit, a last write-back left to the cycle after a visit end at age 4, a
-word read ahead of an element that was not taken kept for a later visit, and
-a last write-back that never comes. The SRAM gate watch has three, each
-caught in ``ring``:
+Read data in four states
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 50 28
+The SRAM models in ``tb/models`` make the read data unknown after a rising
+clock edge without an access, so that a four-state run shows an owner that
+takes read data later than the cycle right after its read. Behind the gate,
+a model sees an edge only in a cycle that accesses it, so its read data now
+holds the last word read until the next access. A late use of read data is
+no longer turned into an unknown.
 
-   * - case
-     - broken copy
-     - message
-   * - ``sram_gate_write``
-     - the 2048x39 gate enabled by ``enable & ~write``, so writes get no
-       clock edge
-     - access ... while the macro's clock is gated
-   * - ``sram_gate_idle``
-     - the 256x256 gate's test enable tied high, so the lane stores are
-       clocked in every cycle
-     - macro clock edge ... without an access
-   * - ``sram_gate_count``
-     - the watch's bind into ``idc_sram_256x256`` taken out
-     - SRAM gate watch on 26 macros, not 30
+The XPROP check (``make xprop``) does not lose anything by this. It sends no
+stream, and a counter bound into the two macro models for one trial run
+found no access on any of the 30 macros in either view, so the read data is
+unknown from the start of the run to its end, as it was before the gates.
+The loss would show only in a four-state run with traffic, and none of our
+own checks is one.
+The bench runs in two states, where the model's unknown read data was never
+seen as unknown anyway. A model that also watched the free ``clk`` could
+restore the old behaviour, but we have not added one, because no four-state
+run accesses the SRAMs.
+
+``make xprop`` on the synthesized netlist of commit b4d44de passes in both
+views, before and after the watch was added:
+
+.. code-block:: text
+
+   rtl: 0 clk and 0 ring_clk samples with an unknown control output
+   rtl: XPROP PASS
+   netlist: 0 clk and 0 ring_clk samples with an unknown control output
+   netlist: XPROP PASS
 
 Running the bench
 -----------------
