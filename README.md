@@ -177,11 +177,11 @@ scan chains and the reset state. It takes about half an hour. Other targets:
 | `make tech floorplan scan place cts route eco` | the layout stages into `build/layout`, the last one the hold ECO on the routed database |
 | `make gds`, `make picture` | the GDS and pictures of the floorplan, placement and routed block |
 | `make handoff` | the hand-off views: database, DEF, GDS, abstract LEF, Liberty at SS, TT and FF, netlist with scan chains, SPEF, the seven-layer technology, and stand-alone SDC for each mode and corner, each read back alone without a warning and timed as its source; the models are compared with the block port by port |
-| `make bench` | the testbench's twelve runs in our own simulator, with the state word, record, request, plane and cut watches |
+| `make bench` | the testbench's twelve runs in our own simulator, with the state word, record, request, plane, cut and SRAM gate watches |
 | `make equiv`, `make early` | equivalence and the early sign-off checks |
 | `make scan-sim`, `make xprop`, `make check-targets` | scan shift through every chain, reset state in four states, block targets |
 | `make signoff` | from a clean checkout: synthesis, every layout stage, the ECO, the GDS and hand-off views, then `signoff run signoff/idc.toml` (`SIGNOFF_FLAGS=--release` for the release bars) and our own scan, reset, floorplan, target and bench checks, failing when a state word takes more than four cycles from read to write-back; about two hours with 8 cores |
-| `tests/watch_selfcheck.sh` | shows each bench watch failing on a broken copy of the RTL |
+| `tests/watch_selfcheck.sh` | shows each bench watch failing on a broken copy of the RTL or of its bind |
 | `tests/mutant_proofs.sh` | tries to prove release 1.0's four mutant survivors equal to the unmutated RTL (about 10 minutes on 4 cores) |
 | `tests/mutant_proofs_claims.sh` | tries the claims behind mutants 0, 23 and 26 by induction with an open model checker (600 s a claim) |
 | `make views` | copies the hand-off views that sign-off compares into `views/` |
