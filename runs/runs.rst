@@ -40,6 +40,9 @@ power_base_1_2      release, power     n/a       n/a        n/a      0 edges    
 hold_eco_1_2        ECO, timing        +31.8     0          +9.9     n/a           0     183,713
 register_gating_1_2 synthesis, bench   +12 est   n/a        n/a      n/a           n/a   n/a
 clock_power_1_2     gated SRAMs, power n/a       n/a        n/a      n/a           n/a   183,713
+sram_gates_1_2 A1   routed, power      +1.9      0          +16.8    0 edges       0     183,713
+sram_gates_1_2 T3   clock tree, GR     -27.7     -0.031     +9.0     9 edges       n/a   183,713
+register_gating B   global route       +5.2      0          +4.3     6 edges       n/a   183,713
 =================== ================== ========= ========== ======== ============= ===== =================
 
 Records:
@@ -100,6 +103,10 @@ Records:
 - ``power_baseline_1_2.rst``: sign-off's power on release 1.1.1's layout in
   the workload's throughput window, by group and kind against the whole run,
   and each SRAM group's access duty and clock power.
+- ``sram_gates_1_2.rst``: the SRAM clock gates on the layout (A1), sign-off's
+  power on it in the throughput window, the enables' timing, the hold
+  buffers of the later SRAM clocks, and three dropped trials (T1 to T3) of
+  clocking the gated macros earlier.
 - ``hold_eco_1_2.rst``: why the hold ECO padded endpoints that met its
   margin, the margin given to the repair as hold uncertainty, and the ECO on
   release 1.1.1's routed database with two buffers.

@@ -138,8 +138,8 @@ The power run
 The power check above read A1 with the hold ECO of commit b4d44de, which
 changed 190 cells. With the ECO of "Hold ECO without padding" (commit
 8f68136) the same routed database takes no ECO cell. That final layout,
-rebuilt from commit 114f691 with the same ``final.def`` at the flow's thread
-counts, is release 1.2's, and its power is the one of the release's own
+rebuilt from commit 114f691 with the same final report (setup +1.21 ps at
+SS, hold +5.61 ps at FF on the flow's extraction), is release 1.2's, and its power is the one of the release's own
 sign-off run.
 
 Not run
