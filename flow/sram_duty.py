@@ -101,13 +101,18 @@ def main():
         if cell not in energy:
             sys.exit(f"no Liberty given for {cell} ({macro})")
 
-    # Clock power in mW from the clk pin's edges a second, and duties as the share of time high
+    # Clock power in mW from the clk pin's edges a second, and duties as the share of time high.
+    # The power left in access cycles alone counts the block's clk port edges, so that it also
+    # reads right where the macro's clock is already gated.
+    if "clk" not in activity:
+        sys.exit("no activity for the clk port")
+    port_edges = activity["clk"][0]
     rows = []
     for group, part, names in PARTS:
         enable = [pin(activity, macro, "ce_in")[1] for macro in names]
         write = [pin(activity, macro, "we_in")[1] for macro in names]
         clock = [pin(activity, macro, "clk")[0] * energy[macros[macro]] * 1e-9 for macro in names]
-        access = sum(duty * power for duty, power in zip(enable, clock))
+        access = sum(duty * port_edges * energy[macros[macro]] * 1e-9 for duty, macro in zip(enable, names))
         rows.append((group, part, len(names), sum(enable) / len(names), sum(write) / len(names),
                      sum(clock), access))
 
