@@ -116,6 +116,11 @@ caught in ``ring``:
      - the watch's bind into ``idc_sram_256x256`` taken out
      - SRAM gate watch on 26 macros, not 30
 
+One run of the whole script (``tests/watch_selfcheck.sh``, on the sources of
+commit bfe8369, three cores, 81 minutes) caught all twelve broken copies and
+the count check of the claim watches, and ended with ``every watch caught
+its broken design``.
+
 SRAM gate watch
 ~~~~~~~~~~~~~~~
 
