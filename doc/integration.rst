@@ -7,7 +7,7 @@ stream. Its signal pins are on the north and south edges, its supply pins are
 the M7 straps over its whole height, and it draws nothing above M7. This page
 gives what the top level needs to place, feed, clock, time and test the four
 copies. The ports and registers are in the interface description. Every
-figure names its run, and the runs are listed at the end (H and R1).
+figure names its run, and the runs are listed at the end (H2 and R1).
 
 Hand-off views
 --------------
@@ -50,20 +50,21 @@ session. These are the exceptions between ``clk`` and ``ring_clk``, which
 apply only inside the block, and the setup false path to ``scan_out`` (see
 Scan). ASAP7 has one set of extraction rules, so every corner is extracted
 with the same rules. Each session extracts anew, and the three SPEF files of
-run H differ in about 250 coupling entries but in no net's total capacitance.
+run H2 differ from each other in 153 to 172 of their 5.55 million lines, all of
+them capacitance and resistance entries, but in no net's total capacitance.
 
 The constraints in ``flow/constraints`` count the port budgets from the mean
 clock arrival at the registers through a Tcl script of the sign-off
 installation. The hand-off SDC files are written after that script ran on the
 routed block with its clock tree, so each names the register clock pin that
 the timer chose as the reference (``-reference_pin``) and needs no script.
-The reference pins of both clocks differ from corner to corner in run H,
+The reference pins of both clocks differ from corner to corner in run H2,
 which is why there is one file for each mode and corner. Each file is read
 back on the hand-off netlist in a session of its own, and ``make handoff``
 fails on any warning. Each is also timed on the routed block with its SPEF
 and must give the same slack report (worst slack, TNS and the five worst
 endpoints of every path group) as the constraints it came from, which all six
-did in run H.
+did in run H2.
 
 The netlist leaves out the fill, decap and tap cells, which have no logic
 function, so an LVS netlist of the top must take the decap cells from the
@@ -73,7 +74,7 @@ cells in the GDS.
 ``flow/check_views.py`` checks the abstract and the GDS in the same target:
 the outline and signal pins against the DEF, every signal pin on the north
 or south edge, VDD and VSS on M7 alone, obstructions on M1 to M7, and no
-layer above M7 in either file. On run H it passed with 195 pins north, 103
+layer above M7 in either file. On run H2 it passed with 195 pins north, 103
 south and 24 shapes for each supply net. The abstract also obstructs the four
 threshold-voltage implant layers (LVTN, LVTP, SLVTN and SLVTP) over the die.
 
@@ -88,7 +89,7 @@ hold) and the latest and earliest time that each output changes. The model
 is taken the way the top will time it: setup and hold arcs plus the clock
 uncertainty (30 ps and 8 ps), output arcs under the 5% cell derate of the
 top, at 10 fF plus the model pin's own capacitance, which stands for the wire
-inside the block. The table gives, for run H, the worst port of each group
+inside the block. The table gives, for run H2, the worst port of each group
 and the largest difference between model and block over the group. A positive
 difference on setup, hold and the latest output time, and a negative one on
 the earliest output time, means that the model is pessimistic.
@@ -96,63 +97,65 @@ the earliest output time, means that the model is pessimistic.
 ====== ================= ========== ========== ========== ===============
 corner ports             arc        block (ps) model (ps) difference (ps)
 ====== ================= ========== ========== ========== ===============
-SS     stream inputs     setup      32.0       32.3       +0.3
-SS     stream inputs     hold       332.4      332.4      +0.0
-SS     ``s_axis_tready`` output max 724.5      724.7      +0.2
-SS     ``s_axis_tready`` output min 547.8      547.2      -0.6
-SS     pixel outputs     output max 802.1      802.7      +1.0
-SS     pixel outputs     output min 474.8      474.4      -0.5
-SS     ``m_axis_tready`` setup      99.5       99.5       +0.0
-SS     ``m_axis_tready`` hold       229.1      229.1      +0.0
-SS     ring inputs       setup      325.5      329.9      +4.4
-SS     ring inputs       hold       13.3       13.3       +6.4
-SS     ring outputs      output max 659.9      660.2      +6.9
-SS     ring outputs      output min 306.7      306.5      -0.6
-TT     stream inputs     setup      10.6       10.6       +0.1
-TT     stream inputs     hold       265.7      265.7      +0.0
-TT     ``s_axis_tready`` output max 535.3      535.3      +0.0
-TT     ``s_axis_tready`` output min 415.9      415.5      -0.4
-TT     pixel outputs     output max 605.5      605.6      +0.5
-TT     pixel outputs     output min 367.5      367.2      -0.4
-TT     ``m_axis_tready`` setup      47.5       47.5       -0.0
-TT     ``m_axis_tready`` hold       198.5      198.5      +0.0
-TT     ring inputs       setup      237.3      240.0      +2.9
-TT     ring inputs       hold       16.5       16.5       +4.5
-TT     ring outputs      output max 505.5      505.7      +5.1
-TT     ring outputs      output min 242.4      242.3      -0.8
-FF     stream inputs     setup      3.4        3.4        +0.1
-FF     stream inputs     hold       227.8      227.8      +0.0
-FF     ``s_axis_tready`` output max 429.3      429.5      +0.2
-FF     ``s_axis_tready`` output min 340.3      340.1      -0.2
-FF     pixel outputs     output max 494.0      494.2      +0.6
-FF     pixel outputs     output min 305.7      305.5      -0.3
-FF     ``m_axis_tready`` setup      21.8       21.8       +0.0
-FF     ``m_axis_tready`` hold       181.1      181.1      +0.0
-FF     ring inputs       setup      198.8      198.8      +2.2
-FF     ring inputs       hold       22.3       22.3       +3.3
-FF     ring outputs      output max 418.8      418.9      +3.3
-FF     ring outputs      output min 204.9      204.8      -0.7
+SS     stream inputs     setup      50.7       50.8       +0.2
+SS     stream inputs     hold       352.8      352.8      +0.0
+SS     ``s_axis_tready`` output max 731.1      731.4      +0.4
+SS     ``s_axis_tready`` output min 540.4      540.3      -0.1
+SS     pixel outputs     output max 829.5      830.7      +1.2
+SS     pixel outputs     output min 484.3      484.0      -0.5
+SS     ``m_axis_tready`` setup      134.6      134.6      +0.0
+SS     ``m_axis_tready`` hold       204.2      204.2      +0.0
+SS     ring inputs       setup      268.2      278.6      +10.5
+SS     ring inputs       hold       24.5       24.5       +0.2
+SS     ring outputs      output max 670.1      670.7      +6.8
+SS     ring outputs      output min 351.3      350.7      -0.6
+TT     stream inputs     setup      24.1       24.1       +0.1
+TT     stream inputs     hold       276.4      276.4      -0.0
+TT     ``s_axis_tready`` output max 541.7      541.8      +0.0
+TT     ``s_axis_tready`` output min 405.5      405.4      -0.0
+TT     pixel outputs     output max 636.3      636.9      +0.6
+TT     pixel outputs     output min 373.0      372.7      -0.4
+TT     ``m_axis_tready`` setup      70.7       70.7       +0.0
+TT     ``m_axis_tready`` hold       178.4      178.4      +0.0
+TT     ring inputs       setup      198.4      206.0      +7.6
+TT     ring inputs       hold       21.3       21.3       +0.1
+TT     ring outputs      output max 507.1      507.4      +4.4
+TT     ring outputs      output min 286.2      286.0      -0.7
+FF     stream inputs     setup      12.3       12.4       +0.1
+FF     stream inputs     hold       230.8      230.8      +0.0
+FF     ``s_axis_tready`` output max 433.6      433.8      +0.2
+FF     ``s_axis_tready`` output min 327.1      327.1      -0.0
+FF     pixel outputs     output max 527.4      528.1      +0.7
+FF     pixel outputs     output min 308.6      308.3      -0.3
+FF     ``m_axis_tready`` setup      43.7       43.7       +0.0
+FF     ``m_axis_tready`` hold       164.6      164.6      +0.0
+FF     ring inputs       setup      162.1      168.2      +9.0
+FF     ring inputs       hold       24.1       24.1       +0.1
+FF     ring outputs      output max 417.2      417.6      +3.6
+FF     ring outputs      output min 247.9      247.7      -0.7
 ====== ================= ========== ========== ========== ===============
 
 The stream inputs are the ``s_axis`` inputs and the pixel outputs the
 ``m_axis`` outputs. The ring inputs are ``ring_in_valid``, ``ring_in_first``,
 ``ring_in_data`` and ``ring_out_ready``, and the ring outputs the other four
-ring ports. The model is within 1.0 ps of the block at every port on ``clk``.
-On the ring it is up to 6.9 ps pessimistic, on ``ring_in_first``,
-``ring_in_valid``, ``ring_in_ready`` and ``ring_out_valid``, which have long
-nets inside the block. That costs nothing against the 4 ns budgets. No model
-is optimistic by more than 0.24 ps (the latest output time of
+ring ports. The model is within 1.2 ps of the block at every port on ``clk``
+(the latest output time of ``m_axis_tvalid`` at SS). On the ring it is up to
+10.5 ps pessimistic, on the setup of ``ring_in_first`` and ``ring_in_valid``
+and the latest output time of ``ring_in_ready`` and ``ring_out_valid``, which
+have long nets inside the block. That costs nothing against the 4 ns budgets.
+No model is optimistic by more than 0.20 ps (the latest output time of
 ``ring_out_first`` at TT). The check fails where the model is more than 2 ps
 optimistic or more than 1% of the port's clock period pessimistic. Run on a
-copy of the SS model of run H with the rise setup arc of ``m_axis_tready``
-lowered by 10 ps, it failed with ``FAIL SS m_axis_tready: setup 89.50 ps in
-the model, 99.50 ps in the block``.
+copy of the SS model of run H2 with the fall table of the setup arc of
+``m_axis_tready``, the one that sets the port's figure, lowered by 10 ps, it
+failed with ``FAIL SS m_axis_tready: setup 124.61 ps in the model, 134.61 ps
+in the block``.
 
-Note that the model asks the stream inputs to hold 332 ps after the ``clk``
-edge at the pin (SS), because the block's registers are clocked about 384 ps
+Note that the model asks the stream inputs to hold 353 ps after the ``clk``
+edge at the pin (SS), because the block's registers are clocked about 387 ps
 after it. The top must therefore clock the registers at the stream ports
 about as late as the block does (see Clocks). Note also that
-``ring_in_ready`` carries 27 fF of pin capacitance in the models, the wire
+``ring_in_ready`` carries 34 fF of pin capacitance in the models, the wire
 from its last driver to the pin. A timer that left an output pin's own
 capacitance out of the load would read that output too early.
 
@@ -203,27 +206,27 @@ south ``m_axis_tuser``         output    1    M5    119.532
 .. pin table end
 
 The ring is a daisy chain of the four decoders. The ``ring_out_*`` pins of
-one block sit on its south edge at x = 123.4 to 127.7 um and the
-``ring_in_*`` pins of the next on its north edge at x = 123.8 to 127.6 um,
+one block sit on its south edge at x = 105.0 to 108.3 um and the
+``ring_in_*`` pins of the next on its north edge at x = 104.8 to 108.4 um,
 with the ready signal running back the other way, so each link runs the
 height of a block plus the way around it. Where the four blocks abut, that
 is around the end of the row, up to about 1.8 mm for the middle links. Each
 link must arrive within the next block's input budget of 4 ns after its mean
-``ring_clk`` arrival. At SS the block's ring outputs change at most 660 ps
-after the ``ring_clk`` edge at its pin and the mean arrival is 129 ps, so
+``ring_clk`` arrival. At SS the block's ring outputs change at most 670 ps
+after the ``ring_clk`` edge at its pin and the mean arrival is 165 ps, so
 wire and clock skew between the two blocks' ``ring_clk`` pins may take up to
-3.47 ns. For hold at FF, the outputs change no earlier than 205 ps and the
-next block's inputs must hold 22 ps, so the next block's ``ring_clk`` may
-lag by up to 183 ps plus the link's shortest delay. The budgets are stricter,
-since they let a ring input change no earlier than the mean arrival (88 ps
-at FF), which leaves 117 ps plus the link's shortest delay. The link delays
+3.49 ns. For hold at FF, the outputs change no earlier than 248 ps and the
+next block's inputs must hold 24 ps, so the next block's ``ring_clk`` may
+lag by up to 224 ps plus the link's shortest delay. The budgets are stricter,
+since they let a ring input change no earlier than the mean arrival (112 ps
+at FF), which leaves 136 ps plus the link's shortest delay. The link delays
 themselves are not timed here, since they depend on the top's routing.
 
 Power
 -----
 
 The supply pins are the block's M7 straps, VDD from y = 2.151 to 792.729 um
-and VSS from y = 2.133 to at most 792.747 um (run H). The 21 regular straps
+and VSS from y = 2.133 to at most 792.747 um (run H2). The 21 regular straps
 of each net are 0.544 um wide and 10.8 um apart, VDD centred at
 x = 10.26 + 10.8 k um and VSS at x = 4.86 + 10.8 k um (k = 0 to 20), and
 three narrow straps of each net (0.288 um) stand at row ends. The top's M7
@@ -239,19 +242,22 @@ between them, so the top's own drop from its bumps to the block's straps must
 stay within what the block leaves. Sign-off states the drop as a share of
 0.7 V, the supply of its power corner (TT):
 
-===================================== ================ ====================
+===================================== ================ ============================
 figure                                value            run
-===================================== ================ ====================
+===================================== ================ ============================
 limit, each rail                      3% (21 mV)
-block's drop from its strap pins, VDD 2.42% (17.0 mV)  R1
-block's drop from its strap pins, VSS 2.21% (15.5 mV)  R1
+block's drop from its strap pins, VDD 2.42% (17.0 mV)  release 1.1, R1 (old layout)
+block's drop from its strap pins, VSS 2.21% (15.5 mV)  release 1.1, R1 (old layout)
 left to the top, VDD                  0.58% (4.0 mV)   the rows above
 left to the top, VSS                  0.79% (5.5 mV)   the rows above
-===================================== ================ ====================
+===================================== ================ ============================
 
-The worst points of both rails are at buffers of the SRAM clock branches,
-at (102.3, 536.0) um for VDD and (129.5, 367.2) um for VSS (R1). The figure is an estimate,
-because the SRAM power is the specification's and not a measured one.
+These drops are still release 1.1's, whose SRAM clock branches had no gates,
+because the sign-off of H2's layout had not ended when this page was
+regenerated. On that layout the worst points of both rails were at buffers of
+the SRAM clock branches, at (102.3, 536.0) um for VDD and (129.5, 367.2) um
+for VSS. The figure is an estimate, because the SRAM power is the
+specification's and not a measured one.
 
 Clocks
 ------
@@ -264,22 +270,25 @@ ring links above.
 
 The port budgets of the block count from the mean arrival of the clock at
 its registers. The models give the insertion delay from the clock pin as a
-range over all clock sinks. Both are for an ideal edge at the pin (run H):
+range over all clock sinks. Both are for an ideal edge at the pin (run H2):
 
 ======== ====== ===================== =======================
 clock    corner mean arrival (ps)     insertion delay (ps)
 ======== ====== ===================== =======================
-clk      SS     384.4                 285.6 to 435.8
-clk      TT     298.9                 224.9 to 344.0
-clk      FF     250.7                 190.8 to 296.9
-ring_clk SS     128.6                 124.2 to 132.7
-ring_clk TT     103.0                 99.3 to 106.3
-ring_clk FF     88.2                  85.1 to 91.0
+clk      SS     386.7                 361.4 to 515.3
+clk      TT     298.7                 283.6 to 387.1
+clk      FF     248.7                 233.8 to 315.9
+ring_clk SS     164.9                 160.8 to 168.6
+ring_clk TT     131.6                 128.4 to 134.6
+ring_clk FF     112.3                 109.6 to 114.8
 ======== ====== ===================== =======================
 
-The ``clk`` range is wide because both of its ends are SRAM clock pins, which
-sit on branches of their own. At SS the early end is the store of lane 0 and
-the late end the band store's macro 2 (run H). The top should aim its
+The ``clk`` range is wide because its late end is an SRAM clock pin. Each of
+the 30 SRAM clock pins is driven by a clock gate of its own (ICGx2), so the
+SRAM insertion runs through the gate, which drives the macro's clock pin alone.
+At SS the late end is the clock pin of the line store's macro 0 and the early
+end a register of the transform's row filter (``out_sample[56]``), not an
+SRAM (run H2). The top should aim its
 stream-port registers at the mean arrival, since the block's own budgets of
 430 ps (``s_axis_*``) and 380 ps (``m_axis_*``) count from there.
 
@@ -320,7 +329,7 @@ Scan
 Sixteen chains run from ``scan_in[i]`` on the north edge to ``scan_out[i]``
 on the south edge. Chains 0 to 14 are on ``clk`` and chain 15 on
 ``ring_clk``, and the reset synchronizers are on no chain. ``scan_chains.txt``
-lists each chain's clock, length and end flops (run H):
+lists each chain's clock, length and end flops (run H2):
 
 ================================ ============ ============== ===============
 chains                           clock        length (flops) output inverted
@@ -342,26 +351,26 @@ the models. They also carry up to 94 fF of pin capacitance (``scan_out[0]``),
 the wire from their last buffer to the pin.
 
 ``scan_en`` is held by case analysis in both modes and is buffered inside as
-a tree to every scan flop and every clock gate of registers (the SRAM gates
-have their test enable tied low). Timed on its own from the pin (run
-H), it must be stable over this window around each clock edge at the clock
-pin:
+a tree to every scan flop and to the test enable of the seven clock gates of
+registers. The 30 SRAM clock gates have their test enable tied low, so
+``scan_en`` does not reach them. Timed on its own from the pin (run H2), it
+must be stable over this window around each clock edge at the clock pin:
 
 ======== ====== ================== =================
 clock    corner before edge (ps)   after edge (ps)
 ======== ====== ================== =================
-clk      SS     1,228.0            467.7
-clk      TT     867.4              358.1
-clk      FF     692.2              294.6
-ring_clk SS     705.5              -331.9
-ring_clk TT     511.8              -247.6
-ring_clk FF     418.3              -197.7
+clk      SS     1,317.5            398.5
+clk      TT     967.2              308.3
+clk      FF     791.5              252.8
+ring_clk SS     747.6              -382.6
+ring_clk TT     542.8              -282.5
+ring_clk FF     441.8              -226.6
 ======== ====== ================== =================
 
 A negative figure after the edge means that ``scan_en`` may already change
-before it. The latest ``clk`` path of ``scan_en`` ends at a clock gate and
-the latest ``ring_clk`` path at a scan flop. At 10 ns the window leaves the top more than 8.3 ns to
-switch ``scan_en`` between shift and capture.
+before it. The latest paths of ``scan_en`` end at scan flops on both clocks.
+At 10 ns the window leaves the top more than 8.2 ns to switch ``scan_en``
+between shift and capture.
 
 Estimates and what was not run
 ------------------------------
@@ -375,43 +384,49 @@ comparison does not record where the earliest paths end. Internal paths
 through the SRAMs do rest on SRAM timing. The block's drop figure rests on
 the SRAM power of the specification. These are estimates.
 
-The models' minimum period of ``clk`` is 920.2 ps at SS, 684.9 ps at TT and
-605.5 ps at FF (run H). At SS it is the 952 ps period less the worst setup
-slack of the same session (+31.8 ps), so it keeps the block's 30 ps setup
-uncertainty. Its path runs from ``item_length[1]`` to ``item_option[1]`` in
-the parser of lane 2, through 30 cells between two scan flops and no SRAM,
-and it is the path of sign-off's worst setup slack at SS in run R1 too.
+The models' minimum period of ``clk`` is 942.2 ps at SS, 734.4 ps at TT and
+634.4 ps at FF (run H2). At SS it is the 952 ps period less the worst setup
+slack of the same session (+9.8 ps), so it keeps the block's 30 ps setup
+uncertainty. Its path runs from ``in_stage[2]`` in the parser of lane 1 to
+address bit 3 of lane 1's store SRAM, through 26 cells, eight of them hold
+buffers, and its capture edge comes through that SRAM's clock gate. It
+therefore rests on the SRAM's setup time from the typical view.
 
-The layout of run H is the one after the hold ECO, and it meets hold at every
+The layout of run H2 is the one after the hold ECO, and it meets hold at every
 corner. The hand-off sessions time it with the source constraints, one corner
-at a time, on the router's own extraction, and sign-off timed the same
-layout (run R1):
+at a time, on the router's own extraction. The sign-off of this layout had
+not ended when these tables were made, so the right-hand column still holds
+release 1.1's sign-off figures (run R1 of release 1.1, on release 1.1's
+layout), which only show how far the new layout moved:
 
-=============================== ========= =========
-slack                           run H     run R1
-=============================== ========= =========
-setup at SS, ``func``           +31.8 ps  +41.6 ps
-setup at TT, ``func``           +174.8 ps +171.9 ps
-setup at FF, ``func``           +240.5 ps +236.1 ps
-setup at SS, ``shift``          +5.19 ns  +5.18 ns
-hold at SS, both modes          +29.1 ps  +34.4 ps
-hold at TT, both modes          +21.6 ps  +21.0 ps
-hold at FF, both modes          +12.0 ps  +12.5 ps
-=============================== ========= =========
+=============================== ========= ===========================
+slack                           run H2    release 1.1, R1 (old layout)
+=============================== ========= ===========================
+setup at SS, ``func``           +1.2 ps   +41.6 ps
+setup at TT, ``func``           +163.5 ps +171.9 ps
+setup at FF, ``func``           +234.0 ps +236.1 ps
+setup at SS, ``shift``          +5.33 ns  +5.18 ns
+hold at SS, both modes          +21.4 ps  +34.4 ps
+hold at TT, both modes          +10.4 ps  +21.0 ps
+hold at FF, both modes          +5.6 ps   +12.5 ps
+=============================== ========= ===========================
 
 The figures of R1 are the worst slack items of its timing check for each
-mode and corner (setup, recovery and output setup for the setup rows). The
-hand-off sessions read the ``func`` setup slack at SS 9.9 ps below sign-off
-on the same worst path, as the layout's own final report does. On release
-1.0's layout the router's extraction, which loads short nets more than
-sign-off's, accounted for the whole of such a gap (see the layout document,
-"Final reports against sign-off"). On release 1.1's layout the gap was not
-broken down. At TT and FF the worst setup paths end at the same dispatcher
-registers in both runs (``words_needed[9]`` at TT, ``stage_keep[8]`` at FF),
-which R1 traces to the stream inputs, and the hand-off sessions read them
-2.9 and 4.4 ps higher. Hold at FF ends in the dispatcher's ``packet_length``
-in both runs (bit 11 in H, bit 6 from ``s_axis_tuser[6]`` in R1). The
-``shift`` setup slack at SS ends at ``scan_out[2]`` in both.
+mode and corner (setup, recovery and output setup for the setup rows). At SS
+the worst setup path of H2 starts at ``m_axis_tready`` and ends at
+``head_pixel[27]`` in the transform's output stage, through nine hold
+buffers. It is the worst only with the input drivers of the source
+constraints (``BUFx4_ASAP7_75t_L`` on every input), which the model session
+leaves out. Without them the same path has +21.6 ps and the SRAM address path
+above is the worst. At SS the block therefore meets the 380 ps budget
+of ``m_axis_tready`` with only 1.2 ps to spare. At TT and FF the worst setup path runs
+from ``s_axis_tuser[0]`` to the dispatcher's ``words_needed[9]`` in both
+kinds of session. Hold ends at ``block_depth[19][0]`` in lane 1's parser,
+on the scan path from ``scan_in[2]``, at every corner. In the model sessions,
+which drive the inputs ideally, that hold reads -3.6 ps at TT and -4.1 ps at
+FF, and the models carry it as the hold arc of ``scan_in[2]``, which the top
+times with its own driver and wire. The ``shift`` setup slack at SS ends at
+the scan input of ``queue[1][25]`` in the transform's output stage.
 
 Not run: a timing model of the ``shift`` mode and the delay of the ring
 links at the top.
@@ -419,15 +434,27 @@ links at the top.
 Runs
 ----
 
-H is ``make handoff PNR_THREADS=3`` at commit f4427c5, on release 1.1's
-layout (``6_eco.odb`` and ``final.def``, whose sha256 is
-4f46cf768d10bb14acb96a3bb3a4e7403f174f211270e1848437181488350193, the
-layout that R1 built). The flow, constraint and RTL files of that commit
-equal those of release 1.1 apart from the hand-off scripts. The views in
-``views/`` are those of H. The minimum period path and the ends of the
-``clk`` insertion range were traced in two timing sessions of our own on
-H's database, SPEF and model constraints at SS, which ``make handoff`` does
-not run. R1 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout
-of commit b28c9ca (release 1.1), in the run record "State word release:
-placement and route", section Sign-off. The slacks and the block's drop are
-taken from its sign-off report.
+H2 is ``make handoff`` at commit bf61b69, on release 1.2's layout with the
+SRAM clock gates and the hold ECO without padding (``6_eco.odb`` and
+``final.def``, whose sha256 is
+6e7225155c4f18b6027d9ac0182b64b73fffaa0b7b04bf505769c5c4547decba). The
+RTL, constraint, layout and hand-off files of that commit equal those of
+commit 114f691, and the views in ``views/`` are those of H2. The model table
+and the insertion delays are H2's ``model_check.txt``, the mean arrivals,
+port figures and ``scan_en`` windows its clocks and ports files, the abstract
+check its ``views_check.txt``, the chains its ``scan_chains.txt``, the pin
+table and the strap extents its LEF, and the H2 column of the slack table
+the timing summaries of its read-back sessions with the source constraints.
+The minimum period path, the ends of the ``clk`` insertion range and the
+worst paths named under the slack table were traced in timing sessions of
+our own on H2's database and SPEF, with its model constraints and with the
+``func`` constraints at SS, TT and FF, which ``make handoff`` does not run.
+These sessions read the same worst slacks as H2's own.
+
+The sign-off of H2's layout had not ended when these tables were made. The
+slack column marked as release 1.1's and the block's drop are still those of
+release 1.1's R1, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit b28c9ca, on release 1.1's layout (``final.def`` sha256
+4f46cf768d10bb14acb96a3bb3a4e7403f174f211270e1848437181488350193), in the run
+record "State word release: placement and route", section Sign-off. They were
+not regenerated on release 1.2's layout.
