@@ -242,22 +242,25 @@ between them, so the top's own drop from its bumps to the block's straps must
 stay within what the block leaves. Sign-off states the drop as a share of
 0.7 V, the supply of its power corner (TT):
 
-===================================== ================ ============================
+===================================== ================ ====================
 figure                                value            run
-===================================== ================ ============================
+===================================== ================ ====================
 limit, each rail                      3% (21 mV)
-block's drop from its strap pins, VDD 2.42% (17.0 mV)  release 1.1, R1 (old layout)
-block's drop from its strap pins, VSS 2.21% (15.5 mV)  release 1.1, R1 (old layout)
-left to the top, VDD                  0.58% (4.0 mV)   the rows above
-left to the top, VSS                  0.79% (5.5 mV)   the rows above
-===================================== ================ ============================
+block's drop from its strap pins, VDD 1.34% (9.4 mV)   R1
+block's drop from its strap pins, VSS 1.17% (8.2 mV)   R1
+left to the top, VDD                  1.66% (11.6 mV)  the rows above
+left to the top, VSS                  1.83% (12.8 mV)  the rows above
+===================================== ================ ====================
 
-These drops are still release 1.1's, whose SRAM clock branches had no gates,
-because the sign-off of H2's layout had not ended when this page was
-regenerated. On that layout the worst points of both rails were at buffers of
-the SRAM clock branches, at (102.3, 536.0) um for VDD and (129.5, 367.2) um
-for VSS. The figure is an estimate, because the SRAM power is the
-specification's and not a measured one.
+The worst point of VDD is a clock buffer behind lane 3's register clock gate
+(``clkbuf_4_3__f__017186_``, at (134.6, 585.1) um), and that of VSS a logic
+cell at (85.3, 646.4) um (R1). On release 1.1's layout, whose SRAM clocks had
+no gates, the drops were 2.42% and 2.21%, with their worst points at buffers
+of the SRAM clock branches. R1 takes 218.5 mW in the workload's throughput
+window, where release 1.1.1's layout took 286.3 mW (run record "Power
+baseline on release 1.1.1 in the throughput window"). The drop was not
+broken down further. The figure is an estimate, because the SRAM power is
+the specification's and not a measured one.
 
 Clocks
 ------
@@ -390,43 +393,57 @@ slack of the same session (+9.8 ps), so it keeps the block's 30 ps setup
 uncertainty. Its path runs from ``in_stage[2]`` in the parser of lane 1 to
 address bit 3 of lane 1's store SRAM, through 26 cells, eight of them hold
 buffers, and its capture edge comes through that SRAM's clock gate. It
-therefore rests on the SRAM's setup time from the typical view.
+therefore rests on the SRAM's setup time from the typical view. It is also
+the path of sign-off's worst setup slack at SS in run R1.
 
 The layout of run H2 is the one after the hold ECO, and it meets hold at every
 corner. The hand-off sessions time it with the source constraints, one corner
-at a time, on the router's own extraction. The sign-off of this layout had
-not ended when these tables were made, so the right-hand column still holds
-release 1.1's sign-off figures (run R1 of release 1.1, on release 1.1's
-layout), which only show how far the new layout moved:
+at a time, on the router's own extraction, and sign-off timed the same
+layout (run R1):
 
-=============================== ========= ===========================
-slack                           run H2    release 1.1, R1 (old layout)
-=============================== ========= ===========================
-setup at SS, ``func``           +1.2 ps   +41.6 ps
-setup at TT, ``func``           +163.5 ps +171.9 ps
-setup at FF, ``func``           +234.0 ps +236.1 ps
-setup at SS, ``shift``          +5.33 ns  +5.18 ns
-hold at SS, both modes          +21.4 ps  +34.4 ps
-hold at TT, both modes          +10.4 ps  +21.0 ps
-hold at FF, both modes          +5.6 ps   +12.5 ps
-=============================== ========= ===========================
+=============================== ========= =========
+slack                           run H2    run R1
+=============================== ========= =========
+setup at SS, ``func``           +1.2 ps   +20.0 ps
+setup at TT, ``func``           +163.5 ps +158.7 ps
+setup at FF, ``func``           +234.0 ps +229.3 ps
+setup at SS, ``shift``          +5.33 ns  +5.31 ns
+hold at SS, both modes          +21.4 ps  +26.3 ps
+hold at TT, both modes          +10.4 ps  +14.6 ps
+hold at FF, both modes          +5.6 ps   +9.7 ps
+=============================== ========= =========
 
 The figures of R1 are the worst slack items of its timing check for each
-mode and corner (setup, recovery and output setup for the setup rows). At SS
-the worst setup path of H2 starts at ``m_axis_tready`` and ends at
+mode and corner (setup, recovery and output setup for the setup rows, hold
+and output hold for the others). The two runs differ most at SS. There the
+worst setup path of H2 starts at ``m_axis_tready`` and ends at
 ``head_pixel[27]`` in the transform's output stage, through nine hold
-buffers. It is the worst only with the input drivers of the source
-constraints (``BUFx4_ASAP7_75t_L`` on every input), which the model session
-leaves out. Without them the same path has +21.6 ps and the SRAM address path
-above is the worst. At SS the block therefore meets the 380 ps budget
-of ``m_axis_tready`` with only 1.2 ps to spare. At TT and FF the worst setup path runs
-from ``s_axis_tuser[0]`` to the dispatcher's ``words_needed[9]`` in both
-kinds of session. Hold ends at ``block_depth[19][0]`` in lane 1's parser,
-on the scan path from ``scan_in[2]``, at every corner. In the model sessions,
-which drive the inputs ideally, that hold reads -3.6 ps at TT and -4.1 ps at
-FF, and the models carry it as the hold arc of ``scan_in[2]``, which the top
-times with its own driver and wire. The ``shift`` setup slack at SS ends at
-the scan input of ``queue[1][25]`` in the transform's output stage.
+buffers, at +1.2 ps. It is the worst only with the input drivers of the
+source constraints (``BUFx4_ASAP7_75t_L`` on every input), which the model
+session leaves out, and without them it has +21.6 ps. Sign-off's slack
+listing reads the same path at +21.7 ps, with the port delay counted from
+another register clock pin (``u_transform.image[6]``) and on its own
+extraction, and that gap was not broken down. Until it is, the top should
+take the hand-off figure and leave ``m_axis_tready`` no more than its 380 ps
+budget at SS.
+
+Without the input drivers the SRAM address path above is the worst, at
++9.8 ps against sign-off's +20.0 ps. On release 1.0's layout the router's
+extraction, which loads short nets more than sign-off's, accounted for the
+whole of such a gap (layout document, "Final reports against sign-off"), and
+on this layout it was not broken down either.
+
+At TT and FF the worst setup path runs from ``s_axis_tuser[0]`` to the
+dispatcher's ``words_needed[9]`` in both runs, and the hand-off sessions read
+it 4.8 and 4.7 ps higher than sign-off. Hold ends at ``block_depth[19][0]``
+in lane 1's parser, on the scan path from ``scan_in[2]``, at every corner in
+both runs, and the hand-off sessions read it 4.1 to 4.8 ps lower. In the
+model sessions, which drive the inputs ideally, that hold reads -3.6 ps at TT
+and -4.1 ps at FF, and the models carry it as the hold arc of ``scan_in[2]``,
+which the top times with its own driver and wire. The ``shift`` setup slack at
+SS of H2 ends at the scan input of ``queue[1][25]`` in the transform's output
+stage, which sign-off reads at +5.33 ns too. Sign-off's worst ``shift`` item
+at SS is the output setup of ``scan_out[3]``.
 
 Not run: a timing model of the ``shift`` mode and the delay of the ring
 links at the top.
@@ -451,10 +468,14 @@ our own on H2's database and SPEF, with its model constraints and with the
 ``func`` constraints at SS, TT and FF, which ``make handoff`` does not run.
 These sessions read the same worst slacks as H2's own.
 
-The sign-off of H2's layout had not ended when these tables were made. The
-slack column marked as release 1.1's and the block's drop are still those of
-release 1.1's R1, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-checkout of commit b28c9ca, on release 1.1's layout (``final.def`` sha256
-4f46cf768d10bb14acb96a3bb3a4e7403f174f211270e1848437181488350193), in the run
-record "State word release: placement and route", section Sign-off. They were
-not regenerated on release 1.2's layout.
+R1 is ``make signoff SIGNOFF_FLAGS=--record`` in the project folder at
+commit bf61b69, not on a clean checkout. Its sign-off report ends in the
+verdict PASS with 29 checks passed and frozen, antenna, levels, faults and
+record not applicable, and it names ``final.def`` with the same sha256 as
+H2. The slacks are the items of its slack check and the block's drop those of
+its IR check, and the path of ``m_axis_tready`` at SS is taken from its
+timing folder. No sign-off run of this layout on a clean checkout had been
+made when these tables were regenerated. Release 1.1's figures, quoted under
+Power for comparison, are from ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean checkout of commit b28c9ca, in the run record "State word release:
+placement and route", section Sign-off.
