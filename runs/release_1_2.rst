@@ -1,0 +1,70 @@
+Release 1.2: power recovery, signed off
+=======================================
+
+Release 1.2 puts a clock gate in front of each of the 30 SRAM macros,
+enabled by the macro's access enable, takes sign-off's power over the
+workload's throughput window, and lets the hold ECO repair only what hold
+needs. The measures and their trials are in the records "Power baseline on
+release 1.1.1 in the throughput window", "SRAM clock gates on the layout",
+"Register clock gating for release 1.2", "Clock network power with the SRAM
+clock gates" and "Hold ECO without padding". This record holds the runs that
+decided the release, on a machine with 15 cores and 47 GB.
+
+R4: make signoff with --record
+------------------------------
+
+In the project folder at commit bf61b69, with the layout of the RTL and flow
+of 114f691 already built and its views committed, we ran
+
+::
+
+    /usr/bin/time -v make signoff SIGNOFF_FLAGS=--record
+
+from 22:40 to 00:15 (wall 1:34:36, peak resident memory 17.4 GB, exit 0).
+The synthesis and layout stages were up to date, so the run was sign-off and
+our own checks. From 22:40 the two seeded deck draws below ran beside it on
+the same build. Sign-off ended in
+
+::
+
+    SIGNOFF PASS idc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+and wrote the ``runs/signoff.csv`` of commit a15462f. Its figures:
+
+=============================== ================ ================
+figure                          release 1.1.1 R2 R4
+=============================== ================ ================
+setup at SS, ``func``           +41.6 ps         +20.0 ps
+hold at SS, FF                  +34.4, +12.5 ps  +26.3, +9.7 ps
+setup at SS, ``shift``          +5.18 ns         +5.31 ns
+power at TT                     283.7 mW (run)   218.5 mW (window)
+IR drop, VDD and VSS            2.42%, 2.21%     1.34%, 1.17%
+cell area                       14,925 um2       15,987 um2
+wire length                     985,366 um       1,028,527 um
+synthesized cells               84,266           84,111
+SLVT share (own check)          7.3%             10.4%
+coverage, lines and branches    99.5%, 98.6%     99.5%, 98.6%
+mutants, all and control        26/30, 20/20     26/30, 20/20
+throughput, worst segment       962, 9,070       962, 9,070
+bench time                      53 s             53 s
+=============================== ================ ================
+
+The worst setup path at SS runs from ``g_lane[1].u_lane.u_parser.in_stage[2]``
+to the address of lane 1's store SRAM, whose capture clock comes through the
+SRAM's gate, with eight hold buffers on it (+20.0 ps). The next ones end in
+the transform's column taps (+20.4 ps) and at ``head_pixel[27]`` from
+``m_axis_tready`` (+21.7 ps). The eight buffers on the first path are
+there for the SRAM's hold, which its later clock makes longer (record "SRAM
+clock gates on the layout"); the path itself was not broken down further. Power was counted from 97,174 to 291,708 ns of the
+run's 368,858 ns. The mutant draw left the same four survivors as release
+1.1.1 (0, 1, 23 and 26), and caught control mutants 90 with ``lossless``
+and 100 with ``mixed``. The drop fell with the power. The SLVT share rose
+from 7.3% to 10.4%, which we did not break down.
+
+Our own checks in the same run passed: ``scan shift: 16 of 16 chains pass``,
+``XPROP PASS`` in the RTL and the netlist, the floorplan check (27 passed,
+0 failed), the target check (27 passed, 0 failed, with the 30 SRAM gates each
+on one macro clock pin and a tie-low test enable), the bench's twelve runs
+with every watch including the SRAM gate watch, and ``FIGURE
+state_word_cycles 4``.

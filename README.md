@@ -16,50 +16,84 @@ The routed block with four lanes: segment buffers and lane stores at the
 north, band and line stores in the two walls, the transform in the spine and
 the output at the south edge.
 
-**Release 1.1.1 (commit 6dabe20) is signed off.** It is release 1.1's
-layout with its hand-off completed. `make signoff` on a clean checkout of it
-beside the project folder rebuilt release 1.1's `final.def` and ended in
-`SIGNOFF PASS idc: 30 passed`, with the lock and the committed views
-(`[[rebuilt]]`) judged and an empty `signoff/pending`, and our own scan,
-reset, floorplan, target and bench checks passed (run R2, record
-`runs/release_1_1_1.rst`). The release bars (`signoff run signoff/idc.toml
---release`) on the same build printed the same verdict with the report's
-`release` true (run R3). Release 1.1 writes every lane state
-word back within four cycles of its read, which release 1.0 (commit
-de1fc5f, still buildable from that commit) listed as a deviation.
+**Release 1.2 (commit a15462f) is signed off.** It gates the clock of each
+of the 30 SRAM macros with its access enable, takes sign-off's power over the
+workload's throughput window, and lets the hold ECO repair only what hold
+needs. Sign-off reads 218.5 mW at TT in that window, against 286.3 mW for
+release 1.1.1's layout, within the specification's goal of at most 250 mW.
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it beside the
+project folder printed `SIGNOFF PASS` with the lock, the committed views and
+the release bars judged and an empty `signoff/pending`, and our own scan,
+reset, floorplan, target and bench checks passed (run R5, record
+`runs/release_1_2.rst`). Release 1.1.1 (commit 6dabe20) and release 1.0
+(commit de1fc5f) still build from their own commits.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| main clock, setup at SS | 0.952 ns, 30 ps uncertainty, 5% OCV | +41.6 ps | R2, 6dabe20 |
-| hold at SS and FF | 8 ps uncertainty | +34.4 ps at SS, +12.5 ps at FF (func and shift) | R2, 6dabe20 |
-| shift mode, both clocks 10 ns | met | +5.18 ns setup; hold as in func | R2, 6dabe20 |
-| static IR drop | at most 3% a rail | 2.42% on VDD, 2.21% on VSS (estimate: SRAM power as specified) | R2, 6dabe20 |
-| router violations | 0 | 0 after routing and after the hold ECO | R2, 6dabe20 |
-| DRC | no class beyond a stock block's | no marker beyond the stock classes in the default draw of 368 of 1,840 windows; none either in seeds 1 to 4, which with it read 874 distinct windows (record "Deck draws on release 1.1") | R2, 6dabe20; seeds on R2's build |
-| LVS | clean | clean (7 of 7; metal traced to the cell pins, no device extraction for the kit) | R2, 6dabe20 |
-| sustained throughput | at least 819 pixels a 1,000 cycles | 962 (4 lanes) | R2, 6dabe20 |
-| worst segment decode | at most 10,000 cycles | 9,070 | R2, 6dabe20 |
-| state word, read to write-back | at most 4 cycles | 4 (own bench, every run) | R2, 6dabe20 |
-| size | about 80,000 instances | 84,548 synthesized cells, 111,310 logic instances placed | R2, 6dabe20 |
-| die area | at most 183,713 um2 | 183,713 um2 (231.1 x 794.9 um) | R2, 6dabe20 |
-| SLVT share | at most 25% of instances | 7.3% | R2, 6dabe20 |
-| outline | about 3.5:1, 62% starting utilization | core 3.49:1, 61.7% at start, 63.8% placed | R2, 6dabe20 |
-| pins | stream and ring input north, outputs south, none east or west | met | R2, 6dabe20 |
-| layers | signals on M2 to M7, supply pins on M7 | met | R2, 6dabe20 |
-| coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | R2, 6dabe20 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | R2, 6dabe20 |
-| scan | 16 chains, every flop but the reset synchronizers' | 16 chains (11 of 1,003, 4 of 1,004, and 86 on ring_clk), shifted through in simulation | R2, 6dabe20 |
-| power | (recorded) | 283.7 mW at TT with the SRAMs at their specified power (estimate) | R2, 6dabe20 |
+| main clock, setup at SS | 0.952 ns, 30 ps uncertainty, 5% OCV | +20.0 ps (lane 1's parser to its store's address, through the SRAM's clock gate) | R5, a15462f |
+| hold at SS and FF | 8 ps uncertainty | +26.3 ps at SS, +9.7 ps at FF (func and shift) | R5, a15462f |
+| shift mode, both clocks 10 ns | met | +5.31 ns setup; hold as in func | R5, a15462f |
+| power | at most 250 mW at TT in the throughput window | 218.5 mW with the SRAMs at their specified power (estimate) | R5, a15462f |
+| static IR drop | at most 3% a rail | 1.34% on VDD, 1.17% on VSS (estimate: SRAM power as specified) | R5, a15462f |
+| router violations | 0 | 0 after routing and after the hold ECO | R5, a15462f |
+| DRC | no class beyond a stock block's | no marker beyond the stock classes in the default draw of 368 of 1,840 windows; seeds 1 and 2 on the same layout in the record | R5, a15462f |
+| LVS | clean | clean (7 of 7; metal traced to the cell pins, no device extraction for the kit) | R5, a15462f |
+| sustained throughput | at least 819 pixels a 1,000 cycles | 962 (4 lanes) | R5, a15462f |
+| worst segment decode | at most 10,000 cycles | 9,070 | R5, a15462f |
+| state word, read to write-back | at most 4 cycles | 4 (own bench, every run) | R5, a15462f |
+| size | about 80,000 instances | 84,111 synthesized cells, 123,763 logic instances placed (32,556 of them hold buffers) | R5, a15462f |
+| die area | at most 183,713 um2 | 183,713 um2 (231.1 x 794.9 um) | R5, a15462f |
+| SLVT share | at most 25% of instances | 10.4% | R5, a15462f |
+| outline | about 3.5:1, 62% starting utilization | core 3.49:1, 61.7% at start, 64.4% placed | R5, a15462f |
+| pins | stream and ring input north, outputs south, none east or west | met | R5, a15462f |
+| layers | signals on M2 to M7, supply pins on M7 | met | R5, a15462f |
+| coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | R5, a15462f |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | R5, a15462f |
+| scan | 16 chains, every flop but the reset synchronizers' | 16 chains (11 of 1,003, 4 of 1,004, and 86 on ring_clk), shifted through in simulation | R5, a15462f |
+| clock gating | throughout | 7 register gates (82.2% of the registers behind one in synthesis) and one gate for each of the 30 SRAMs | R5, a15462f |
 
-R2 is `make signoff` on a clean checkout of commit 6dabe20, which is release
-1.1.1, run beside the project folder (record `runs/release_1_1_1.rst`).
-`runs/signoff.csv` holds the figures that sign-off's record check compares
-each run with, some of them still release 1.0's, and R2's lie within its
-bounds (17 of 17 items). Release 1.1's figures,
-from the same layout, are in `runs/release_1_1.rst` and release 1.0's in
-`runs/release.rst`.
+R5 is `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit
+a15462f, which is release 1.2, beside the project folder. R4 is `make
+signoff SIGNOFF_FLAGS=--record` in the project folder at commit bf61b69, the
+same RTL, flow and views, which wrote `runs/signoff.csv` and printed the same
+figures (record `runs/release_1_2.rst`). The setup slack fell from +41.6 ps
+in release 1.1.1: the gated SRAMs are clocked later, and the worst path now
+ends at a lane store's address with eight hold buffers on it. Release
+1.1.1's figures are in `runs/release_1_1_1.rst`.
+
+## Power recovery
+
+Power by group at TT in the throughput window, from sign-off's activity of
+each layout (`make power-groups`, mW):
+
+| group | release 1.1.1 (6dabe20) | release 1.2 (a15462f) | change |
+|---|---|---|---|
+| clock network | 9.010 | 8.821 | -0.189 |
+| registers | 17.575 | 17.355 | -0.220 |
+| combinational logic | 7.192 | 6.951 | -0.241 |
+| SRAMs, from their Liberty | 90.487 | 23.356 | -67.131 |
+| SRAMs, as specified | 162.000 | 162.000 | 0 |
+| sign-off's total | 286.264 | 218.483 | -67.781 |
+
+The baseline is release 1.1.1's unchanged layout with the window applied
+(record "Power baseline on release 1.1.1 in the throughput window"), and
+release 1.2's column is R4's activity on the layout that R5 rebuilt. Each
+measure of the release, with the run that judged it:
+
+| measure | saving | run, record |
+|---|---|---|
+| SRAM clock gates, enabled by each macro's access enable | 67.8 mW (layout A1 read 218.49 mW with the old ECO) | A1 power check at b4d44de, "SRAM clock gates on the layout" |
+| register clock gates in the dispatcher (four banks, 617 bits) | not made: the layout overflowed the global route beside lane 0's store; about 0.9 mW estimated | layout B at 32f0846, "Register clock gating for release 1.2" |
+| clock tree rebuilt over the gates, settings unchanged | 0.19 mW in the clock network, inside the first row | "Clock network power with the SRAM clock gates" |
+| hold ECO without its own padding | 0 cells on release 1.2's routed layout against 190 with the old ECO, 0.007 mW | R4, "Hold ECO without padding" |
+
+The SRAM macros are accessed in 22% of the window's cycles (lane stores 63%,
+line store 31%, segment buffers 17%, band store 8%), and each clock edge that
+reaches a macro now carries an access (`make sram-duty`). The specified
+162 mW is still added to the SRAMs' Liberty power, so the SRAMs count twice in
+the total (layout document, "Power by group").
 
 ## Closed and open
 
@@ -70,8 +104,9 @@ cycles of its read, with the design review's cases S7 to S10),
 constraints for both modes, synthesis, floorplan, power grid, scan swap and
 stitching, placement, clock tree, routing with no global route overflow,
 the hold ECO, the GDS, the hand-off views with stand-alone SDC and the
-timing model compared against the block at SS, TT and FF, and the
-integration notes, whose tables are taken from release 1.1's layout. The
+timing model compared against the block at SS, TT and FF, the integration
+notes, whose tables are taken from release 1.2's layout, and the power goal
+with the SRAM clock gates, each checked by a watch in our own bench. The
 abstract, the three timing models and the six stand-alone SDC files are
 committed in `views/`, and every sign-off run compares them with the views
 just built (`[[rebuilt]]`). The flow's final report reads setup at SS about
@@ -90,28 +125,49 @@ Open:
   asserted".
 - Control mutants 90 (a dispatcher booking pointer bit inverted) and 100
   (the parser's flag of fresh bits written at a checkpoint, inverted), which
-  survived release 1.1's draw, are caught in R2 by `lossless` and `mixed`,
-  20 of 20 in control logic. The catch of 100 rests on one picture of
+  survived release 1.1's draw, are caught in R4 and R5 by `lossless` and
+  `mixed`, 20 of 20 in control logic, as in release 1.1.1. No mutant of the
+  draw falls in the new gates, whose enables are the macros' own access
+  enables. The catch of 100 rests on one picture of
   `mixed`, found by a search, whose stage-4 visit meets the case only by the
   lane's timing; a change to that timing can lose it, as 90 was lost
   between releases 1.0 and 1.1 (verification document).
-- The deck reads a sample of the die. The default draw and seeds 1 to 4
-  read 874 distinct windows of 1,840 on release 1.1's layout, 478 of them
-  with M2, and found no marker beyond the stock classes; the other 966
-  windows were not read (run record "Deck draws on release 1.1").
+- The deck reads a sample of the die. On release 1.2's layout the default
+  draw and seeds 1 and 2 ran (record `runs/release_1_2.rst`); the other
+  windows were not read. On release 1.1's layout the default draw and seeds
+  1 to 4 read 874 distinct windows of 1,840 and found no marker beyond the
+  stock classes (run record "Deck draws on release 1.1").
 - The SRAMs have typical timing views only and the specification's power, so
   paths through them, the power and the drop are estimates. Sign-off's power
   adds the specified SRAM power to the SRAMs' own Liberty power, so the
-  SRAMs count twice in its total: release 1.1's 283.8 mW is 121.8 mW from
-  Liberty (90.3 mW of it the SRAMs') plus 162 mW as specified (layout
-  document, "Power by group"); R2 reads 283.7 mW on the shorter bench's
-  workload.
-- The hold ECO adds 84 cells, although no endpoint missed hold before it and
-  only one was under its 5 ps margin. The other 83 pad endpoints that had
-  at least 9.9 ps (layout document, "The hold ECO's cells").
+  SRAMs count twice in its total: release 1.2's 218.5 mW is 56.5 mW from
+  Liberty (23.4 mW of it the SRAMs') plus 162 mW as specified.
+- The gated SRAMs are clocked 35 to 90 ps after the registers that write them
+  at FF and 76 to 142 ps at SS, so the hold repair pads their inputs: the
+  layout holds 32,556 hold buffers against 20,645 in release 1.1.1. A trial
+  that clocked the gates earlier cut a fifth of them at the clock tree but
+  overflowed the global route beside a lane store and was dropped (record
+  "SRAM clock gates on the layout"). The crowding of those buffers beside
+  lane 0's store is also what overflowed the layout with the dispatcher's
+  register gates, which release 1.2 leaves out.
+- Register gating stays at the seven gates: 82.2% of the registers are
+  behind one in synthesis, and 69 ungated banks of eight bits or more
+  remain, listed with their enables' duty (`make register-gating`). The four
+  lane gates are open through the whole window, so the 5.25 mW of the tree
+  behind them gates nothing there (record "Clock network power with the
+  SRAM clock gates").
+- In scan shift the SRAM gates follow the access enables, which the shifting
+  flops drive, so a macro can be clocked and written with any data. The
+  XPROP check sends no stream and accesses no macro, so it no longer sees the
+  read data go unknown after an idle cycle (verification document).
+- Our bench and the open simulator put the workload's throughput window at
+  other clk cycles than sign-off's run does (102,073 to 306,405 in ours and
+  102,101 to 306,436 in the open simulator, against 102,073 to 306,416), on
+  release 1.1.1's RTL as on release 1.2's, with the same pixels. The cause
+  was not looked into.
 - The bench's twelve runs take more than the 40 s that sign-off suggests:
-  53 s in R2 (59 s in release 1.1's run). The workload binds, with its
-  window of 204,343 cycles in 387,455.
+  53 s in R4. The workload binds, with its window of 204,343 cycles in
+  387,455.
 - The timing models drop the scan outputs' setup false path, which the top
   must declare again (see the integration notes).
 - The new state word path costs throughput: 962 pixels per 1,000 cycles
@@ -121,6 +177,15 @@ Open:
   from another encoder.
 
 ## Releases
+
+Release 1.2 is commit a15462f. It gates each SRAM macro's clock with its
+access enable through a clock gate in the SRAM wrapper, takes sign-off's
+power over the workload's throughput window (97,174 to 291,708 ns, the rows
+48 to 144 of the first image), and gives the hold ECO its margin as hold
+uncertainty, so that the repair pads no endpoint that meets it. Its power is
+218.5 mW at TT in that window, against 286.3 mW for release 1.1.1's layout.
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it printed
+`SIGNOFF PASS` (run R5, record `runs/release_1_2.rst`).
 
 Release 1.1.1 is commit 6dabe20. It is release 1.1's RTL and layout (the
 same `final.def`) with the hand-off completed: the views committed in
@@ -187,6 +252,7 @@ scan chains and the reset state. It takes about half an hour. Other targets:
 | `make views` | copies the hand-off views that sign-off compares into `views/` |
 | `make register-gating` | the share of registers behind a clock gate in the synthesized netlist, and the ungated register banks with their enables' duty in the workload's throughput window |
 | `make power-groups`, `make hold-eco-split` | power at TT by group, kind and flavour, and the hold ECO's cells by their endpoints' slack, on a final layout and a sign-off run |
+| `make sram-duty`, `make clock-power` | each SRAM group's access duty and clock power, and the clock network's power by tree level and cell, from the same inputs |
 | `tests/mutant_kills.py` | writes control mutants 90 and 100 of release 1.1's draw into scratch copies of the RTL and runs the sign-off bench on each, without our watches, expecting every mutant to fail and the clean copy to pass (a build of about 7 minutes on 4 cores for each copy) |
 
 `build/` is a link to a folder under `/var/cache` made by hand.
