@@ -25,8 +25,8 @@ loads into one session.
 .. figure:: layout.png
    :width: 180px
 
-   The routed block with LANES = 4, north at the top, signal wires on M2 to
-   M6 shown.
+   The routed block of release 1.2 (``make picture``), north at the top,
+   signal wires on M2 to M6 shown.
 
 Before the tree
 ---------------
