@@ -278,6 +278,30 @@ If the specified figure is meant to replace the models' own, the block takes
 193.4 mW. Outside the SRAMs the registers take the most, almost all of it
 internal power, and the clock network comes second.
 
+From release 1.2 on, sign-off takes power over the workload's throughput
+window alone, and each SRAM's clock runs only in cycles that access it. On
+release 1.2's layout with the activity of its recording sign-off run (R4 of
+the record "Release 1.2: power recovery, signed off"), against release
+1.1.1's layout in the same window:
+
+=========================== ============= =========== ==========
+Group (mW)                  Release 1.1.1 Release 1.2 Change
+=========================== ============= =========== ==========
+Clock network               9.010         8.821       -0.189
+Registers                   17.575        17.355      -0.220
+Combinational logic         7.192         6.951       -0.241
+SRAMs, from their Liberty   90.487        23.356      -67.131
+All, from Liberty           124.264       56.483      -67.781
+SRAMs, as specified         162.000       162.000     0
+Sign-off's total            286.264       218.483     -67.781
+=========================== ============= =========== ==========
+
+The macros' clock pins now see 22% of the clock edges, one for each access,
+and their Liberty clock power falls from 84.8 to 18.8 mW. The 30 gates add
+0.12 mW to the clock network, less than the 0.65 mW of the buffers that
+drove the macros' pins before. The registers are still the largest group
+after the SRAMs.
+
 The flavours of the 111,310 logic instances (no fill, decap, tap or macro) are:
 
 ======== =========== ====== =========== ====== ============ ======
