@@ -86,6 +86,22 @@ face the spine, so a gate stands 3 to 8 um from an inner macro and 27, 53 and
 77 um from the second, third and fourth macro of a wall, whose pins the
 inner macros cover.
 
+Read data
+---------
+
+The ungated macro's model makes the read data unknown after an idle clock
+edge, and the gated one keeps the last read, so a use of the read data in
+any cycle but the one after a read would now see another value. Our bench's
+twelve runs give the same logs on commit 20fb32c, before the gates, and on
+commit 5f77be9, with them, apart from the new watch's line: the same pixels,
+the same cycle counts (387,288 clk cycles in ``workload``, its window from
+102,073 to 306,405) and the same figures. Sign-off's run of the final
+netlist puts the window at 102,073 to 306,416 on release 1.1.1's layout and
+on A1 alike. The SRAM gate watch fails a run in which any access lacks its
+macro clock edge, or an edge comes without an access (verification
+document). So the read data that the design uses is the same, in these runs,
+with and without the gates.
+
 Hold buffers
 ------------
 
