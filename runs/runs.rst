@@ -43,6 +43,7 @@ clock_power_1_2     gated SRAMs, power n/a       n/a        n/a      n/a        
 sram_gates_1_2 A1   routed, power      +1.9      0          +16.8    0 edges       0     183,713
 sram_gates_1_2 T3   clock tree, GR     -27.7     -0.031     +9.0     9 edges       n/a   183,713
 register_gating B   global route       +5.2      0          +4.3     6 edges       n/a   183,713
+release_1_2 R4      sign-off, record   +20.0     0          +9.7     0 edges       0     183,713
 =================== ================== ========= ========== ======== ============= ===== =================
 
 Records:
@@ -103,6 +104,8 @@ Records:
 - ``power_baseline_1_2.rst``: sign-off's power on release 1.1.1's layout in
   the workload's throughput window, by group and kind against the whole run,
   and each SRAM group's access duty and clock power.
+- ``release_1_2.rst``: release 1.2's recording sign-off run (R4), its clean
+  checkout run with the release bars (R5), the deck draws and the CI trial.
 - ``sram_gates_1_2.rst``: the SRAM clock gates on the layout (A1), sign-off's
   power on it in the throughput window, the enables' timing, the hold
   buffers of the later SRAM clocks, and three dropped trials (T1 to T3) of
