@@ -68,3 +68,41 @@ Our own checks in the same run passed: ``scan shift: 16 of 16 chains pass``,
 on one macro clock pin and a tie-low test enable), the bench's twelve runs
 with every watch including the SRAM gate watch, and ``FIGURE
 state_word_cycles 4``.
+
+Deck draws
+----------
+
+Sign-off's DRC deck reads a draw of 368 of the die's 1,840 windows. Beside
+R4's default draw, two seeded draws ran on R4's build (the layout of 114f691,
+``final.def`` sha256 6e722515...), at two jobs each, from 22:40:
+
+::
+
+    /usr/bin/time -v signoff run signoff/idc.toml --only drc -j 2 --seed N --out build/drc-N    (N = 1, 2)
+    make drc-draws DRC_DRAWS="default=build/signoff/idc seed1=build/drc-1 seed2=build/drc-2" \
+        DRC_DRAW_LOGS="default=<R4's console log> seed1=<seed 1's log> seed2=<seed 2's log>"
+
+======== ======== ========= ============ ========== ======== =====================
+Draw     Windows  With M2   Read to end  Wall       Memory   Markers beyond stock
+======== ======== ========= ============ ========== ======== =====================
+default  368      274       368          (in R4)    (in R4)  0 of 284,867
+seed 1   368      282       368          2:03:12    3.36 GB  0 of 285,330
+seed 2   368      286       368          2:06:27    3.36 GB  0 of 294,721
+======== ======== ========= ============ ========== ======== =====================
+
+All three passed, with every marker in the 17 rules that stock blocks break
+too. Together they read 648 distinct windows, 408 of them with M2, and 179
+windows were in every draw. The largest classes are the same in each draw
+(V6.M7.AUX.2, V2.M3.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2, then M1.S.2 and
+LIG.S.4-5), with V1.S.4 at 8 to 16 markers. The default draw's time and
+memory in the table of ``make drc-draws`` are those of the whole of R4,
+which its console log gives, so they are left out here. The other 1,192
+windows were not read on release 1.2's layout.
+
+CI trial
+--------
+
+``.ci/run`` on a clean clone of commit dec7802, with an empty ``HOME`` and a
+build folder of its own, beside R5 and after the deck draws had ended, from
+00:25 to 00:54: ``14 passed, 0 failed`` in 29:01 wall, peak resident memory
+3.5 GB.

@@ -38,7 +38,7 @@ and it and release 1.0 (commit de1fc5f) still build from their own commits.
 | power | at most 250 mW at TT in the throughput window | 218.5 mW with the SRAMs at their specified power (estimate) | R4, bf61b69 |
 | static IR drop | at most 3% a rail | 1.34% on VDD, 1.17% on VSS (estimate: SRAM power as specified) | R4, bf61b69 |
 | router violations | 0 | 0 after routing and after the hold ECO | R4, bf61b69 |
-| DRC | no class beyond a stock block's | no marker beyond the stock classes in the default draw of 368 of 1,840 windows | R4, bf61b69 |
+| DRC | no class beyond a stock block's | no marker beyond the stock classes in the default draw of 368 of 1,840 windows, nor in seeds 1 and 2 (648 distinct windows with it) | R4, bf61b69 |
 | LVS | clean | clean (7 of 7; metal traced to the cell pins, no device extraction for the kit) | R4, bf61b69 |
 | sustained throughput | at least 819 pixels a 1,000 cycles | 962 (4 lanes) | R4, bf61b69 |
 | worst segment decode | at most 10,000 cycles | 9,070 | R4, bf61b69 |
@@ -131,7 +131,9 @@ Open:
   lane's timing; a change to that timing can lose it, as 90 was lost
   between releases 1.0 and 1.1 (verification document).
 - The deck reads a sample of the die. On release 1.2's layout the default
-  draw read 368 windows of 1,840 (R4); the other windows were not read. On release 1.1's layout the default draw and seeds
+  draw and seeds 1 and 2 read 648 distinct windows of 1,840, 408 of them
+  with M2, and found no marker beyond the stock classes; the other 1,192
+  windows were not read (record `runs/release_1_2.rst`). On release 1.1's layout the default draw and seeds
   1 to 4 read 874 distinct windows of 1,840 and found no marker beyond the
   stock classes (run record "Deck draws on release 1.1").
 - The SRAMs have typical timing views only and the specification's power, so
