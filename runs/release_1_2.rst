@@ -103,6 +103,6 @@ CI trial
 --------
 
 ``.ci/run`` on a clean clone of commit dec7802, with an empty ``HOME`` and a
-build folder of its own, beside R5 and after the deck draws had ended, from
-00:25 to 00:54: ``14 passed, 0 failed`` in 29:01 wall, peak resident memory
+build folder of its own, beside R5 and the last half hour of the two seeded
+draws, from about 00:20 to 00:49: ``14 passed, 0 failed`` in 29:01 wall, peak resident memory
 3.5 GB.
