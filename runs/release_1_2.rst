@@ -62,6 +62,15 @@ run's 368,858 ns. The mutant draw left the same four survivors as release
 and 100 with ``mixed``. The drop fell with the power. The SLVT share rose
 from 7.3% to 10.4%, which we did not break down.
 
+The hold ECO on R4's routed database found no endpoint under its margin and
+changed no cell, where the ECO of release 1.1.1 had changed 190 cells on the
+same database (layout A1 of the record "SRAM clock gates on the layout"):
+
+::
+
+    [INFO RSZ-0033] No hold violations found.
+    eco: 0 cells new or changed, 0 nets to route again
+
 Our own checks in the same run passed: ``scan shift: 16 of 16 chains pass``,
 ``XPROP PASS`` in the RTL and the netlist, the floorplan check (27 passed,
 0 failed), the target check (27 passed, 0 failed, with the 30 SRAM gates each
