@@ -68,7 +68,6 @@ same database (layout A1 of the record "SRAM clock gates on the layout"):
 
 ::
 
-    [INFO RSZ-0033] No hold violations found.
     eco: 0 cells new or changed, 0 nets to route again
 
 Our own checks in the same run passed: ``scan shift: 16 of 16 chains pass``,
