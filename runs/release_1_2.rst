@@ -114,3 +114,51 @@ CI trial
 build folder of its own, beside R5 and the last half hour of the two seeded
 draws, from about 00:20 to 00:49: ``14 passed, 0 failed`` in 29:01 wall, peak resident memory
 3.5 GB.
+
+R5: make signoff with the release bars, clean checkout
+------------------------------------------------------
+
+We cloned commit a15462f into a folder beside the project folder, linked its
+``build/`` to an empty folder under ``/var/cache``, checked that its
+``signoff/idc.limits.toml`` equals the locked copy, and ran
+
+::
+
+    /usr/bin/time -v make signoff SIGNOFF_FLAGS=--release
+
+from 00:13 to 02:08 (wall 1:55:26, peak resident memory 17.2 GB, exit 0),
+beside the seeded deck draws until 00:47 and the CI trial from 00:20 to
+00:49. The build rebuilt R4's layout: its ``final.def`` has the same sha256
+(6e7225155c4f18b6027d9ac0182b64b73fffaa0b7b04bf505769c5c4547decba), and
+its GDS equals R4's once the date fields of the library and structure
+headers are set aside. The views that ``make handoff`` built equal the
+committed ones in ``views/`` byte for byte (LEF, the three Liberty files and
+the six SDC files, compared with ``cmp``). Sign-off ended in
+
+::
+
+    PASS  rebuilt      10 of 10 items passed, 3 s
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  power        4 of 4 items passed, 2816 s
+            note: activity is counted from 97174 to 291708 ns of the run's 368858
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... power_mw=218.48 period_ns=0.952 setup_slack_ns=0.020012 hold_slack_ns=0.009725 ...
+    SIGNOFF PASS idc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the report's ``release`` true and ``signoff/pending`` empty. Every
+figure equals R4's. The mutant draw gave the same four survivors and caught
+20 of 20 control mutants, 90 with ``lossless`` and 100 with ``mixed``. The
+bench's twelve runs took 56 s in sign-off's count, over the 40 s that it
+suggests. Our own checks passed as in R4: 16 of 16 chains shifted,
+``XPROP PASS`` in both views, the floorplan and target checks with 27 passed
+and 0 failed each, the bench's twelve runs with every watch, and ``FIGURE
+state_word_cycles 4``.
+
+Not run
+-------
+
+A plain ``make signoff`` without ``--release`` was not run on the clean
+checkout, since R5 applies the same checks and the release bars in one run.
+The 1,192 windows outside the three deck draws were not read, and the SRAMs'
+timing and power stay estimates.

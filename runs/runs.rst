@@ -44,6 +44,7 @@ sram_gates_1_2 A1   routed, power      +1.9      0          +16.8    0 edges    
 sram_gates_1_2 T3   clock tree, GR     -27.7     -0.031     +9.0     9 edges       n/a   183,713
 register_gating B   global route       +5.2      0          +4.3     6 edges       n/a   183,713
 release_1_2 R4      sign-off, record   +20.0     0          +9.7     0 edges       0     183,713
+release_1_2 R5      release bars       +20.0     0          +9.7     0 edges       0     183,713
 =================== ================== ========= ========== ======== ============= ===== =================
 
 Records:

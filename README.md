@@ -16,47 +16,53 @@ The routed block with four lanes: segment buffers and lane stores at the
 north, band and line stores in the two walls, the transform in the spine and
 the output at the south edge.
 
-**Release 1.2 is commit a15462f, and its clean-checkout sign-off has no
-verdict yet.** It gates the clock of each of the 30 SRAM macros with its
-access enable, takes sign-off's power over the workload's throughput window,
-and lets the hold ECO repair only what hold needs. Sign-off reads 218.5 mW
-at TT in that window, against 286.3 mW for release 1.1.1's layout, within
-the specification's goal of at most 250 mW. `make signoff
-SIGNOFF_FLAGS=--record` in the project folder at commit bf61b69, with the
-same RTL, flow and views, printed `SIGNOFF PASS idc: 29 passed` and our own
-checks passed (run R4, record `runs/release_1_2.rst`). Release 1.1.1 (commit
-6dabe20) stays the signed-off release until a clean checkout of 1.2 passes,
-and it and release 1.0 (commit de1fc5f) still build from their own commits.
+**Release 1.2 (commit a15462f) is signed off.** It gates the clock of each
+of the 30 SRAM macros with its access enable, takes sign-off's power over the
+workload's throughput window, and lets the hold ECO repair only what hold
+needs. Sign-off reads 218.5 mW at TT in that window, against 286.3 mW for
+release 1.1.1's layout, within the specification's goal of at most 250 mW.
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it beside the
+project folder rebuilt the layout of the recording run R4 (the same
+`final.def`) and printed `SIGNOFF PASS idc: 30 passed; not applicable:
+frozen, antenna, levels, faults` with the report's `release` true, the lock,
+the committed views (`[[rebuilt]]`) and `runs/signoff.csv` judged and an
+empty `signoff/pending`, and our own scan, reset, floorplan, target and bench
+checks passed (run R5, record `runs/release_1_2.rst`). Release 1.1.1
+(commit 6dabe20) and release 1.0 (commit de1fc5f) still build from their own
+commits.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| main clock, setup at SS | 0.952 ns, 30 ps uncertainty, 5% OCV | +20.0 ps (lane 1's parser to its store's address, through the SRAM's clock gate) | R4, bf61b69 |
-| hold at SS and FF | 8 ps uncertainty | +26.3 ps at SS, +9.7 ps at FF (func and shift) | R4, bf61b69 |
-| shift mode, both clocks 10 ns | met | +5.31 ns setup; hold as in func | R4, bf61b69 |
-| power | at most 250 mW at TT in the throughput window | 218.5 mW with the SRAMs at their specified power (estimate) | R4, bf61b69 |
-| static IR drop | at most 3% a rail | 1.34% on VDD, 1.17% on VSS (estimate: SRAM power as specified) | R4, bf61b69 |
-| router violations | 0 | 0 after routing and after the hold ECO | R4, bf61b69 |
-| DRC | no class beyond a stock block's | no marker beyond the stock classes in the default draw of 368 of 1,840 windows, nor in seeds 1 and 2 (648 distinct windows with it) | R4, bf61b69 |
-| LVS | clean | clean (7 of 7; metal traced to the cell pins, no device extraction for the kit) | R4, bf61b69 |
-| sustained throughput | at least 819 pixels a 1,000 cycles | 962 (4 lanes) | R4, bf61b69 |
-| worst segment decode | at most 10,000 cycles | 9,070 | R4, bf61b69 |
-| state word, read to write-back | at most 4 cycles | 4 (own bench, every run) | R4, bf61b69 |
-| size | about 80,000 instances | 84,111 synthesized cells, 123,763 logic instances placed (32,556 of them hold buffers) | R4, bf61b69 |
-| die area | at most 183,713 um2 | 183,713 um2 (231.1 x 794.9 um) | R4, bf61b69 |
-| SLVT share | at most 25% of instances | 10.4% | R4, bf61b69 |
-| outline | about 3.5:1, 62% starting utilization | core 3.49:1, 61.7% at start, 64.4% placed | R4, bf61b69 |
-| pins | stream and ring input north, outputs south, none east or west | met | R4, bf61b69 |
-| layers | signals on M2 to M7, supply pins on M7 | met | R4, bf61b69 |
-| coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | R4, bf61b69 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | R4, bf61b69 |
-| scan | 16 chains, every flop but the reset synchronizers' | 16 chains (11 of 1,003, 4 of 1,004, and 86 on ring_clk), shifted through in simulation | R4, bf61b69 |
-| clock gating | throughout | 7 register gates (82.2% of the registers behind one in synthesis) and one gate for each of the 30 SRAMs | R4, bf61b69 |
+| main clock, setup at SS | 0.952 ns, 30 ps uncertainty, 5% OCV | +20.0 ps (lane 1's parser to its store's address, through the SRAM's clock gate) | R5, a15462f |
+| hold at SS and FF | 8 ps uncertainty | +26.3 ps at SS, +9.7 ps at FF (func and shift) | R5, a15462f |
+| shift mode, both clocks 10 ns | met | +5.31 ns setup; hold as in func | R5, a15462f |
+| power | at most 250 mW at TT in the throughput window | 218.5 mW with the SRAMs at their specified power (estimate) | R5, a15462f |
+| static IR drop | at most 3% a rail | 1.34% on VDD, 1.17% on VSS (estimate: SRAM power as specified) | R5, a15462f |
+| router violations | 0 | 0 after routing and after the hold ECO | R5, a15462f |
+| DRC | no class beyond a stock block's | no marker beyond the stock classes in the default draw of 368 of 1,840 windows, nor in seeds 1 and 2 (648 distinct windows with it) | R5, a15462f; seeds on R4's build, the same final.def |
+| LVS | clean | clean (7 of 7; metal traced to the cell pins, no device extraction for the kit) | R5, a15462f |
+| sustained throughput | at least 819 pixels a 1,000 cycles | 962 (4 lanes) | R5, a15462f |
+| worst segment decode | at most 10,000 cycles | 9,070 | R5, a15462f |
+| state word, read to write-back | at most 4 cycles | 4 (own bench, every run) | R5, a15462f |
+| size | about 80,000 instances | 84,111 synthesized cells, 123,763 logic instances placed (32,556 of them hold buffers) | R5, a15462f |
+| die area | at most 183,713 um2 | 183,713 um2 (231.1 x 794.9 um) | R5, a15462f |
+| SLVT share | at most 25% of instances | 10.4% | R5, a15462f |
+| outline | about 3.5:1, 62% starting utilization | core 3.49:1, 61.7% at start, 64.4% placed | R5, a15462f |
+| pins | stream and ring input north, outputs south, none east or west | met | R5, a15462f |
+| layers | signals on M2 to M7, supply pins on M7 | met | R5, a15462f |
+| coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | R5, a15462f |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | R5, a15462f |
+| scan | 16 chains, every flop but the reset synchronizers' | 16 chains (11 of 1,003, 4 of 1,004, and 86 on ring_clk), shifted through in simulation | R5, a15462f |
+| clock gating | throughout | 7 register gates (82.2% of the registers behind one in synthesis) and one gate for each of the 30 SRAMs | R5, a15462f |
 
-R4 is `make signoff SIGNOFF_FLAGS=--record` in the project folder at commit
-bf61b69, whose RTL, flow and views are those of release 1.2 (commit a15462f
-adds the `runs/signoff.csv` that R4 wrote). The setup slack fell from +41.6 ps
+R5 is `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit
+a15462f, which is release 1.2, beside the project folder. R4 is `make
+signoff SIGNOFF_FLAGS=--record` in the project folder at commit bf61b69,
+with the same RTL, flow and views, which wrote the `runs/signoff.csv` of
+a15462f. Both read the same figures, and R5's lie within that file's bounds
+(17 of 17 items). The setup slack fell from +41.6 ps
 in release 1.1.1: the gated SRAMs are clocked later, and the worst path now
 ends at a lane store's address with eight hold buffers on it. Release
 1.1.1's figures are in `runs/release_1_1_1.rst`.
@@ -123,7 +129,7 @@ Open:
   asserted".
 - Control mutants 90 (a dispatcher booking pointer bit inverted) and 100
   (the parser's flag of fresh bits written at a checkpoint, inverted), which
-  survived release 1.1's draw, are caught in R4 by `lossless` and
+  survived release 1.1's draw, are caught in R4 and R5 by `lossless` and
   `mixed`, 20 of 20 in control logic, as in release 1.1.1. No mutant of the
   draw falls in the new gates, whose enables are the macros' own access
   enables. The catch of 100 rests on one picture of
@@ -165,7 +171,7 @@ Open:
   release 1.1.1's RTL as on release 1.2's, with the same pixels. The cause
   was not looked into.
 - The bench's twelve runs take more than the 40 s that sign-off suggests:
-  53 s in R4. The workload binds, with its window of 204,343 cycles in
+  56 s in R5. The workload binds, with its window of 204,343 cycles in
   387,455.
 - The timing models drop the scan outputs' setup false path, which the top
   must declare again (see the integration notes).
@@ -183,8 +189,9 @@ power over the workload's throughput window (97,174 to 291,708 ns, the rows
 48 to 144 of the first image), and gives the hold ECO its margin as hold
 uncertainty, so that the repair pads no endpoint that meets it. Its power is
 218.5 mW at TT in that window, against 286.3 mW for release 1.1.1's layout.
-In the project folder, `make signoff` printed `SIGNOFF PASS idc: 29 passed`
-(run R4, record `runs/release_1_2.rst`).
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it printed
+`SIGNOFF PASS idc: 30 passed` with the release bars (run R5, record
+`runs/release_1_2.rst`).
 
 Release 1.1.1 is commit 6dabe20. It is release 1.1's RTL and layout (the
 same `final.def`) with the hand-off completed: the views committed in
