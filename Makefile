@@ -33,6 +33,7 @@ include tools/tools.mk
 include flow/layout.mk
 include flow/handoff.mk
 include tests/checks.mk
+include flow/census.mk
 
 # The floorplan hashes the netlist, so synthesis must run first
 $(LAYOUT_DIR)/floorplan.sha: $(LAYOUT_NETLIST)
