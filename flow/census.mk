@@ -14,6 +14,9 @@ CENSUS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(CENSUS_TECH) CENSUS_LAYOUT=
 
 .PHONY: hold-census
 
+# The four timing sessions run side by side with one thread each, so the census keeps to the flow's four
+hold-census: PNR_THREADS = 1
+
 # Cells of each stage, then each mode and corner timed in a session of its own, the four side by side
 hold-census:
 	rm -rf $(CENSUS_OUT)
