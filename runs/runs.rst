@@ -45,6 +45,7 @@ sram_gates_1_2 T3   clock tree, GR     -27.7     -0.031     +9.0     9 edges    
 register_gating B   global route       +5.2      0          +4.3     6 edges       n/a   183,713
 release_1_2 R4      sign-off, record   +20.0     0          +9.7     0 edges       0     183,713
 release_1_2 R5      release bars       +20.0     0          +9.7     0 edges       0     183,713
+hold_census_1_3     release, census    n/a       n/a        +5.6     n/a           n/a   183,713
 =================== ================== ========= ========== ======== ============= ===== =================
 
 Records:
@@ -121,3 +122,8 @@ Records:
 - ``clock_power_1_2.rst``: the clock network's power by tree level, part,
   clock gate and cell type on release 1.1.1's layout and on the layout with
   the SRAM clock gates, checked against the clock group of the power report.
+- ``hold_census_1_3.rst``: release 1.2's hold buffers by the stage that
+  inserted them and the class of the endpoints they pad, their endpoints'
+  slack without and with them, the estimates' error at FF, the SLVT share by
+  inserter and a picture of the buffers. The hold column is FF on the ECO
+  stage's extraction.
