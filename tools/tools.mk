@@ -25,3 +25,6 @@ EQUIV_TOOL_FILES = tools/eqcheck_job.py
 
 # Simulation of our own bench, built with Verilator's options
 SIM_BUILD = poppy verilate --binary --timing -j 4 -Wno-fatal
+
+# Router timer settings that follow sign-off's timer, for sessions that compare with it
+PNR_SIGNOFF_TIMER = tools/signoff_timer.tcl
