@@ -120,3 +120,27 @@ VIEWS_FILES = $(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).li
 views: handoff
 	mkdir -p $(VIEWS_DIR)
 	cp $(addprefix $(HANDOFF_DIR)/,$(VIEWS_FILES)) $(VIEWS_DIR)/
+
+# Worst setup path of m_axis_tready, from the hand-off session's reading to sign-off's, one
+# difference at a time. It builds no layout, so the database, SPEF and sign-off run folder
+# may be named on the command line.
+TREADY_DIR = build/tready-gap
+TREADY_CORNER = SS
+TREADY_PORT = m_axis_tready
+TREADY_ODB = $(FINAL_ODB)
+TREADY_SPEF = $(HANDOFF_DIR)/$(TOP)_$(TREADY_CORNER).spef
+TREADY_SIGNOFF = $(SIGNOFF_DIR)
+TREADY_LOG = $(TREADY_DIR)/$(TREADY_PORT)_$(TREADY_CORNER).log
+
+.PHONY: tready-gap
+
+tready-gap: $(TECH_LEF)
+	mkdir -p $(TREADY_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) HANDOFF_CORNER=$(TREADY_CORNER) GAP_PORT=$(TREADY_PORT) \
+		GAP_ODB=$(TREADY_ODB) GAP_SPEF=$(TREADY_SPEF) GAP_SDC=$(SDC_FUNC) \
+		GAP_SIGNOFF_SPEF=$(TREADY_SIGNOFF)/parasitics/$(TREADY_CORNER).spef \
+		GAP_SIGNOFF_SDC=$(TREADY_SIGNOFF)/timing/func/$(TREADY_CORNER)/effective.sdc \
+		GAP_SIGNOFF_SLACKS=$(TREADY_SIGNOFF)/timing/func/$(TREADY_CORNER)/sta.tsv \
+		GAP_TIMER_HOOK=$(PNR_SIGNOFF_TIMER) $(PNR) flow/tready_gap.tcl > $(TREADY_LOG) 2>&1 \
+		|| { grep -E '^(FAIL|Error)' $(TREADY_LOG); exit 1; }
+	sed -n '/^Setup path from/,$$p' $(TREADY_LOG)
