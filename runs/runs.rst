@@ -45,6 +45,7 @@ sram_gates_1_2 T3   clock tree, GR     -27.7     -0.031     +9.0     9 edges    
 register_gating B   global route       +5.2      0          +4.3     6 edges       n/a   183,713
 release_1_2 R4      sign-off, record   +20.0     0          +9.7     0 edges       0     183,713
 release_1_2 R5      release bars       +20.0     0          +9.7     0 edges       0     183,713
+tready_gap_1_3      release, port path +1.2      0          n/a      n/a           n/a   183,713
 =================== ================== ========= ========== ======== ============= ===== =================
 
 Records:
@@ -121,3 +122,7 @@ Records:
 - ``clock_power_1_2.rst``: the clock network's power by tree level, part,
   clock gate and cell type on release 1.1.1's layout and on the layout with
   the SRAM clock gates, checked against the clock group of the power report.
+- ``tready_gap_1_3.rst``: the worst ``m_axis_tready`` path at SS on release
+  1.2's layout, +1.2 ps in the hand-off session and +21.7 ps in sign-off,
+  split into reference pin, extraction and timer, and the figure that the
+  top's budget can use. The WNS column holds the hand-off session's reading.
