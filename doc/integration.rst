@@ -421,11 +421,16 @@ worst setup path of H2 starts at ``m_axis_tready`` and ends at
 buffers, at +1.2 ps. It is the worst only with the input drivers of the
 source constraints (``BUFx4_ASAP7_75t_L`` on every input), which the model
 session leaves out, and without them it has +21.6 ps. Sign-off's slack
-listing reads the same path at +21.7 ps, with the port delay counted from
-another register clock pin (``u_transform.image[6]``) and on its own
-extraction, and that gap was not broken down. Until it is, the top should
-take the hand-off figure and leave ``m_axis_tready`` no more than its 380 ps
-budget at SS.
+listing reads the same path at +21.7 ps with the same driver. Of the 20.5 ps
+between the two, sign-off's reference pin for the port delay
+(``u_transform.image[6]``) takes off 1.6 ps, its extraction, which slows the
+clock trunk to the capture register, adds 12.8 ps, and the router's timer,
+which takes two inputs of one AO33x2 on one net as switching together,
+accounts for 9.4 ps, leaving -0.1 ps (run record "The m_axis_tready path in
+the hand-off sessions and in sign-off"). None of it lies at the port, and the
+top drives the port with its own cell and wire, so the budget can use the
+hand-off figure without the driver, +21.6 ps at SS over the 380 ps, and pay
+the top's driver and wire out of it.
 
 Without the input drivers the SRAM address path above is the worst, at
 +9.8 ps against sign-off's +20.0 ps. On release 1.0's layout the router's
