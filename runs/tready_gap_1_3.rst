@@ -30,8 +30,8 @@ and sets the router's timer to take the inputs of a gate one by one, as
 sign-off's OpenSTA does. Last it reads sign-off's own slack for the same path
 from the facts file of sign-off's timing folder. It fails when an input or
 report is missing, when the SDC gives the port no driver and when the path
-is missing from the session or from sign-off's facts. On release 1.2 (ps, launch being the
-late clock arrival at the reference pin):
+is missing from the session or from sign-off's facts. On release 1.2 (ps,
+launch being the late clock arrival at the reference pin):
 
 ===================================== ======= ======= ====== ======= ========
 step                                  slack   delta   launch arrival required
@@ -50,17 +50,19 @@ adds nothing to the gap, although it costs 17.9 ps on this path.
 
 Reference pin. The SDC counts the port delay from the register clock pin
 nearest the mean arrival of ``clk``, which sign-off's helper resolves in each
-session. The hand-off session chose
-``g_lane[1].u_lane.u_parser.blocks[5]`` (mean 397.1 ps) and sign-off
+session. The hand-off session, with a mean of 397.1 ps, chose
+``g_lane[1].u_lane.u_parser.blocks[5]`` and sign-off
 ``u_transform.image[6]``. On the router's extraction the latter's late
 arrival is 1.6 ps later, and both pins sit within 4 ps of the mean there.
 
 Extraction. On sign-off's SPEF the capture clock at ``head_pixel[27]``
 arrives 21.8 ps later and the reference pin 9.0 ps later, while the data
-path itself changes by -0.1 ps. Of the 21.8 ps, 20.3 ps come from five
-stages of the tree's trunk (``clkbuf_2_0_0_clk`` to ``clkbuf_6_0__f_clk``),
-which the reference pin's clock does not pass. Sign-off's extraction gives
-four of their five nets 0.5 to 2.6 fF more (17.2 against 19.8 fF behind
+path itself changes by -0.1 ps. Both clocks share the tree's trunk up to the
+net of ``clkbuf_2_0_0_clk`` (+3.3 ps there). The capture clock then gains
+18.2 ps in the four trunk stages from ``clkbuf_3_0__f_clk`` to
+``clkbuf_6_0__f_clk``, which the reference pin's clock does not pass.
+Sign-off's extraction gives the nets from ``clkbuf_2_0_0_clk`` to
+``clkbuf_5_0_0_clk`` 0.5 to 2.6 fF more each (17.2 against 19.8 fF behind
 ``clkbuf_2_0_0_clk``), although the router's extraction loads the whole
 block more (168.7 against 153.6 pF on the signal nets).
 
@@ -80,9 +82,9 @@ beside sign-off").
 
 What is left, -0.1 ps, covers the database that each timer read (the router's
 ``6_eco.odb`` against sign-off's own from the same ``final.def``) and
-sign-off's libraries. It also reads the RVT views, which no cell of the path
-uses, and its own copies of the sequential libraries, whose changes are in
-the clock gates' power conditions only. Neither timer credits clock
+sign-off's libraries. Sign-off also reads the RVT views, which no cell of the
+path uses, and its own copies of the sequential libraries, whose changes are
+in the clock gates' power conditions only. Neither timer credits clock
 reconvergence between the reference pin and the capture register (0.000 in
 both reports), so that is no part of the gap.
 
@@ -101,8 +103,8 @@ on the models, which the hand-off sessions write without any driver, or flat
 on the hand-off SPEF. None of the 20.5 ps lies at the port, and in both
 parts that count (the clock trunk and the AO33x2) the hand-off sessions are
 the more pessimistic. The budget for ``m_axis_tready`` can therefore use the
-hand-off figure without a driver, +21.6 ps at SS over the 380 ps budget,
-which is how the models see the port (a setup arc of 134.6 ps from an ideal
+hand-off figure without a driver, a margin of +21.6 ps at SS after the 380 ps
+budget, which is how the models see the port (a setup arc of 134.6 ps from an ideal
 edge). The top's own driver and wire are paid out of it, and a driver like
 the stand-in took 17.9 ps of it in the hand-off session. Sign-off reads the
 block about 20 ps looser still, but the top's timing rests on the router's
@@ -137,9 +139,9 @@ It ended with:
 
 Sign-off's facts file has the path as
 ``slack max setup 0 0.021725 u_transform.u_output.head_pixel[27]$_DFFE_PP_/D
-m_axis_tready``. The OpenROAD session read the same files as sign-off's
-timing step and took 5 minutes 14 s on 4 threads, most of it reading the
-SPEF.
+m_axis_tready``. The OpenROAD session read sign-off's database and SPEF
+with the platform's SS libraries and took 5 minutes 14 s on 4 threads, most
+of it reading the SPEF.
 
 The target was seen to fail on bad inputs, each with exit code 2 from make:
 
