@@ -429,8 +429,8 @@ which takes two inputs of one AO33x2 on one net as switching together,
 accounts for 9.4 ps, leaving -0.1 ps (run record "The m_axis_tready path in
 the hand-off sessions and in sign-off"). None of it lies at the port, and the
 top drives the port with its own cell and wire, so the budget can use the
-hand-off figure without the driver, +21.6 ps at SS over the 380 ps, and pay
-the top's driver and wire out of it.
+hand-off figure without the driver, a margin of +21.6 ps at SS after the
+380 ps, and pay the top's driver and wire out of it.
 
 Without the input drivers the SRAM address path above is the worst, at
 +9.8 ps against sign-off's +20.0 ps. On release 1.0's layout the router's
