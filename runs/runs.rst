@@ -46,6 +46,7 @@ register_gating B   global route       +5.2      0          +4.3     6 edges    
 release_1_2 R4      sign-off, record   +20.0     0          +9.7     0 edges       0     183,713
 release_1_2 R5      release bars       +20.0     0          +9.7     0 edges       0     183,713
 hold_census_1_3     release, census    n/a       n/a        +5.6     n/a           n/a   183,713
+tready_gap_1_3      release, port path +1.2      0          n/a      n/a           n/a   183,713
 =================== ================== ========= ========== ======== ============= ===== =================
 
 Records:
@@ -127,3 +128,7 @@ Records:
   slack without and with them, the estimates' error at FF, the SLVT share by
   inserter and a picture of the buffers. The hold column is FF on the ECO
   stage's extraction.
+- ``tready_gap_1_3.rst``: the worst ``m_axis_tready`` path at SS on release
+  1.2's layout, +1.2 ps in the hand-off session and +21.7 ps in sign-off,
+  split into reference pin, extraction and timer, and the figure that the
+  top's budget can use. The WNS column holds the hand-off session's reading.
