@@ -42,3 +42,34 @@ hold-census:
 	$(PYTHON) flow/hold_census.py report --out $(CENSUS_OUT) --synth $(CENSUS_SYNTH) --layout $(CENSUS_LAYOUT) \
 		--commit $$(git rev-parse --short HEAD) --spef-dir "$(CENSUS_SPEF_DIR)"
 	cat $(CENSUS_OUT)/hold_census.txt
+
+# SRAM clock arrival against each macro's writing registers, and the clock tree's levels
+# The two corners run side by side in sessions of their own. Without a SPEF the
+# wires are the placement estimate, and ALIGN_SPEF serves both corners unless
+# ALIGN_SPEF_SLOW or ALIGN_SPEF_FAST names a corner's own.
+ALIGN_DB ?= build/layout/4_cts.odb
+ALIGN_SPEF ?=
+ALIGN_SPEF_SLOW ?= $(ALIGN_SPEF)
+ALIGN_SPEF_FAST ?= $(ALIGN_SPEF)
+ALIGN_OUT ?= build/alignment
+# The window bounds the worst offset of the first layout with the gated macros
+# on the tree, 28.6 ps, rounded up (record "SRAM clock arrival against the
+# writing registers").
+ALIGN_WINDOW_PS ?= 30
+ALIGN_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) ALIGN_DB=$(ALIGN_DB) ALIGN_SDC=$(SDC_FUNC) ALIGN_OUT=$(ALIGN_OUT)
+
+.PHONY: sram-clock-alignment
+
+sram-clock-alignment: PNR_THREADS = 2
+
+sram-clock-alignment: $(TECH_LEF)
+	rm -rf $(ALIGN_OUT)
+	mkdir -p $(ALIGN_OUT)
+	$(ALIGN_ENV) ALIGN_CORNER=slow ALIGN_SPEF="$(ALIGN_SPEF_SLOW)" $(PNR) flow/sram_clock_alignment.tcl \
+		> $(ALIGN_OUT)/slow.log 2>&1 & slow=$$!; \
+	$(ALIGN_ENV) ALIGN_CORNER=fast ALIGN_SPEF="$(ALIGN_SPEF_FAST)" $(PNR) flow/sram_clock_alignment.tcl \
+		> $(ALIGN_OUT)/fast.log 2>&1 & fast=$$!; \
+	wait $$slow || grep -H -B 2 'Error' $(ALIGN_OUT)/slow.log || true; \
+	wait $$fast || grep -H -B 2 'Error' $(ALIGN_OUT)/fast.log || true
+	$(PYTHON) flow/sram_clock_alignment.py --out $(ALIGN_OUT) --window $(ALIGN_WINDOW_PS) --db $(ALIGN_DB) \
+		--spef-slow "$(ALIGN_SPEF_SLOW)" --spef-fast "$(ALIGN_SPEF_FAST)" --commit $$(git rev-parse --short HEAD)
