@@ -47,6 +47,7 @@ release_1_2 R4      sign-off, record   +20.0     0          +9.7     0 edges    
 release_1_2 R5      release bars       +20.0     0          +9.7     0 edges       0     183,713
 hold_census_1_3     release, census    n/a       n/a        +5.6     n/a           n/a   183,713
 tready_gap_1_3      release, port path +1.2      0          n/a      n/a           n/a   183,713
+sram_alignment_1_3  trial m4, SRAM clk  n/a       n/a        n/a      n/a           n/a   183,713
 =================== ================== ========= ========== ======== ============= ===== =================
 
 Records:
@@ -132,3 +133,8 @@ Records:
   1.2's layout, +1.2 ps in the hand-off session and +21.7 ps in sign-off,
   split into reference pin, extraction and timer, and the figure that the
   top's budget can use. The WNS column holds the hand-off session's reading.
+- ``sram_clock_alignment_1_3.rst``: each SRAM macro's clock arrival against
+  the registers that write it, at SS and FF, on release 1.2 and on trial m4
+  (gated macros on the tree), by group, the clock tree's levels with the
+  reset synchronizers' branches, and the 30 ps window of ``make
+  sram-clock-alignment``. No path is timed, so the slack columns are empty.
