@@ -257,6 +257,7 @@ scan chains and the reset state. It takes about half an hour. Other targets:
 | `tests/mutant_proofs_claims.sh` | tries the claims behind mutants 0, 23 and 26 by induction with an open model checker (600 s a claim) |
 | `make views` | copies the hand-off views that sign-off compares into `views/` |
 | `make tready-gap` | the worst setup path of `m_axis_tready` at SS from the hand-off session's reading to sign-off's, one difference at a time (port driver, reference pin, extraction, timer), on a final database, its SPEF and a sign-off run folder named on the command line |
+| `make sram-clock-alignment` | each SRAM macro's clock arrival at SS and FF against the mean of the registers that write it, by group, with the clock tree's levels to the macros and the reset synchronizers; fails when a macro lies more than `ALIGN_WINDOW_PS` (30 ps) from its writers, on a database (`ALIGN_DB`) and SPEF (`ALIGN_SPEF`, or one a corner) named on the command line |
 | `make register-gating` | the share of registers behind a clock gate in the synthesized netlist, and the ungated register banks with their enables' duty in the workload's throughput window |
 | `make power-groups`, `make hold-eco-split` | power at TT by group, kind and flavour, and the hold ECO's cells by their endpoints' slack, on a final layout and a sign-off run |
 | `make sram-duty`, `make clock-power` | each SRAM group's access duty and clock power, and the clock network's power by tree level and cell, from the same inputs |
