@@ -47,26 +47,8 @@ set before [cell_state $block]
 remove_fillers
 global_route -start_incremental
 
-# Margin as hold uncertainty
-# At a margin of 0 or more the repair also pads endpoints that it judges
-# narrow for coupling and variation, which the SDC's derates and uncertainty
-# already cover. So the margin goes into each clock's hold uncertainty, the
-# repair aims just under 0, which leaves that padding out, and the SDC's own
-# uncertainty is set again afterwards.
-write_sdc $layout/6_eco_repair.sdc
-set stream [open $layout/6_eco_repair.sdc]
-set uncertainty [regexp -all -inline -line {^set_clock_uncertainty -hold (\S+) (\S+)$} [read $stream]]
-close $stream
-if {[llength $uncertainty] != 3 * [llength [all_clocks]]} {
-  error "eco: hold uncertainty found for [expr {[llength $uncertainty] / 3}] of [llength [all_clocks]] clocks"
-}
-foreach {line value clock} $uncertainty {
-  set_clock_uncertainty -hold [expr {$value + $::env(ECO_HOLD_MARGIN)}] [get_clocks $clock]
-}
-repair_timing -hold -hold_margin -0.001
-foreach {line value clock} $uncertainty {
-  set_clock_uncertainty -hold $value [get_clocks $clock]
-}
+source flow/hold_repair.tcl
+repair_hold_margins $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
 
 set locked {}
 foreach inst [$block getInsts] {

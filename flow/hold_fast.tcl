@@ -17,7 +17,8 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 estimate_parasitics -placement
 
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+source flow/hold_repair.tcl
+repair_hold_margins $::env(CTS_HOLD_MARGIN) $::env(CTS_SRAM_HOLD_MARGIN)
 
 # Legal placement
 global_connect

@@ -27,26 +27,35 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) LAYOUT_DIR=$(LAYO
 FLOORPLAN_FILES = flow/read_views.tcl flow/floorplan.tcl flow/floorplan.py flow/pdn.tcl
 SCAN_FILES = flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan.tcl
 PLACE_FILES = flow/place.tcl
-CTS_FILES = flow/cts.tcl flow/hold_fast.tcl flow/read_corners.tcl flow/stage_report.tcl
+CTS_FILES = flow/cts.tcl flow/hold_fast.tcl flow/hold_repair.tcl flow/read_corners.tcl flow/stage_report.tcl
 
 # Clock tree and repair (ps)
 CTS_MAX_SKEW = 25
 CTS_REPAIR_TNS = 100
-CTS_HOLD_MARGIN = 10
-CTS_SETTINGS = CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_REPAIR_TNS=$(CTS_REPAIR_TNS) CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN)
+# Hold margins by endpoint class. On release 1.2's final netlist the placement
+# estimate read the SRAM address and data pins 11 and 8.5 ps above their
+# extracted hold slack on the mean, and registers and scan inputs 0.5 ps below.
+CTS_HOLD_MARGIN = 0
+CTS_SRAM_HOLD_MARGIN = 10
+HOLD_DELAY_CELLS =
+CTS_SETTINGS = CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_REPAIR_TNS=$(CTS_REPAIR_TNS) CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) \
+	CTS_SRAM_HOLD_MARGIN=$(CTS_SRAM_HOLD_MARGIN) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)"
 
 # Routing
 # Beside every M7 strap the via stacks down to the rails leave a gcell only a
 # few M2 and M3 tracks, and any share held back there took one of them, so
 # M2 and M3 keep all their tracks. M4 to M7 keep 10% for the mouths of the
 # outer lane stores' pin channels.
-ROUTE_FILES = flow/route.tcl flow/v1_keepouts.tcl flow/read_corners.tcl flow/stage_report.tcl
+ROUTE_FILES = flow/route.tcl flow/hold_repair.tcl flow/v1_keepouts.tcl flow/read_corners.tcl flow/stage_report.tcl
 ROUTE_LAYER_ADJUSTMENT = M2-M3 0 M4-M7 0.1
-# Extraction took 10 ps of hold from the global route's estimate at the SRAM inputs
-ROUTE_HOLD_MARGIN = 20
+# The global route's estimate read the SRAM pins 2 to 6 ps above their
+# extracted hold slack on the mean, and registers and scan inputs 0.4 to 2 ps below
+ROUTE_HOLD_MARGIN = 0
+ROUTE_SRAM_HOLD_MARGIN = 5
 # The detailed route repeats exactly only at a fixed thread count
 ROUTE_THREADS = 8
 ROUTE_SETTINGS = ROUTE_LAYER_ADJUSTMENT="$(ROUTE_LAYER_ADJUSTMENT)" ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) \
+	ROUTE_SRAM_HOLD_MARGIN=$(ROUTE_SRAM_HOLD_MARGIN) \
 	ROUTE_THREADS=$(ROUTE_THREADS) $(CTS_SETTINGS)
 
 # Stream
@@ -116,9 +125,9 @@ $(ROUTED_DEF): $(LAYOUT_DIR)/route.sha $(CTS_DEF)
 
 # Hold ECO on the routed database, the final layout and its timing at each corner in each mode
 # The final layout is what the GDS, the hand-off views and sign-off read.
-ECO_FILES = flow/eco.tcl flow/v1_keepouts.tcl flow/final_report.tcl flow/read_corners.tcl flow/stage_report.tcl
+ECO_FILES = flow/eco.tcl flow/hold_repair.tcl flow/v1_keepouts.tcl flow/final_report.tcl flow/read_corners.tcl flow/stage_report.tcl
 ECO_HOLD_MARGIN = 5
-ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ROUTE_THREADS=$(ROUTE_THREADS)
+ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ROUTE_THREADS=$(ROUTE_THREADS) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)"
 FINAL_ODB = $(LAYOUT_DIR)/6_eco.odb
 FINAL_DEF = $(LAYOUT_DIR)/final.def
 FINAL_NETLIST = $(LAYOUT_DIR)/final.v

@@ -63,7 +63,8 @@ stage_report $layout/5_groute
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns $::env(CTS_REPAIR_TNS)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+source flow/hold_repair.tcl
+repair_hold_margins $::env(ROUTE_HOLD_MARGIN) $::env(ROUTE_SRAM_HOLD_MARGIN)
 detailed_placement
 file delete $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
