@@ -18,6 +18,16 @@ set_wire_rc -clock -layer M5
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well ahead of the registers around them. They are taken off here and joined
 # to the register tree after it is built.
+# A macro behind its own clock gate stays on, since the builder balances the
+# gate's branch, macro included, against the registers.
+proc gated_clock {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set block [ord::get_db_block]
 set sram_clocks {}
 foreach inst [$block getInsts] {
@@ -25,6 +35,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set pin [$inst findITerm clk]
+  if {[gated_clock [$pin getNet]]} {
+    continue
+  }
   lappend sram_clocks $pin [$pin getNet]
   $pin disconnect
 }
@@ -189,7 +202,8 @@ report_clock_skew -hold -corner fast
 # Repair at both corners
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns $::env(CTS_REPAIR_TNS)
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+source flow/hold_repair.tcl
+repair_hold_margins $::env(CTS_HOLD_MARGIN) $::env(CTS_SRAM_HOLD_MARGIN)
 
 # Legal placement
 global_connect
