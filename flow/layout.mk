@@ -44,10 +44,13 @@ CTS_SETTINGS = CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_REPAIR_TNS=$(CTS_REPAIR_TNS) CTS
 # Routing
 # Beside every M7 strap the via stacks down to the rails leave a gcell only a
 # few M2 and M3 tracks, and any share held back there took one of them, so
-# M2 and M3 keep all their tracks. M4 to M7 keep 10% for the mouths of the
-# outer lane stores' pin channels.
+# M2 and M3 keep all their tracks. M4, M5 and M7 keep 10% for the mouths of
+# the outer lane stores' pin channels. Over the inner lane stores M6 is the
+# only horizontal layer for the outer stores' nets, and an M6 gcell edge holds
+# four or five tracks, so a 10% share took the fifth from most of them. M6
+# keeps all its tracks.
 ROUTE_FILES = flow/route.tcl flow/hold_repair.tcl flow/v1_keepouts.tcl flow/read_corners.tcl flow/stage_report.tcl
-ROUTE_LAYER_ADJUSTMENT = M2-M3 0 M4-M7 0.1
+ROUTE_LAYER_ADJUSTMENT = M2-M3 0 M4-M5 0.1 M6 0 M7 0.1
 # The global route's estimate read the SRAM pins 2 to 6 ps above their
 # extracted hold slack on the mean, and registers and scan inputs 0.4 to 2 ps below
 ROUTE_HOLD_MARGIN = 0
