@@ -45,6 +45,7 @@ sram_gates_1_2 T3   clock tree, GR     -27.7     -0.031     +9.0     9 edges    
 register_gating B   global route       +5.2      0          +4.3     6 edges       n/a   183,713
 release_1_2 R4      sign-off, record   +20.0     0          +9.7     0 edges       0     183,713
 release_1_2 R5      release bars       +20.0     0          +9.7     0 edges       0     183,713
+window_cycles_1_3   bench, simulators  n/a       n/a        n/a      n/a           n/a   n/a
 =================== ================== ========= ========== ======== ============= ===== =================
 
 Records:
@@ -121,3 +122,8 @@ Records:
 - ``clock_power_1_2.rst``: the clock network's power by tree level, part,
   clock gate and cell type on release 1.1.1's layout and on the layout with
   the SRAM clock gates, checked against the clock group of the power report.
+- ``window_cycles_1_3.rst``: why our simulator, the open simulator and
+  sign-off's netlist runs put the workload's throughput window at other
+  ``clk`` cycles (the bench's random ``tready``), the windows with the draws
+  fixed, the power window that follows sign-off's own run, and a race in
+  the bench's ring receiver.
