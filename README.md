@@ -167,9 +167,14 @@ Open:
   read data go unknown after an idle cycle (verification document).
 - Our bench and the open simulator put the workload's throughput window at
   other clk cycles than sign-off's run does (102,073 to 306,405 in ours and
-  102,101 to 306,436 in the open simulator, against 102,073 to 306,416), on
-  release 1.1.1's RTL as on release 1.2's, with the same pixels. The cause
-  was not looked into.
+  102,101 to 306,436 in the open simulator, against 102,073 to 306,416),
+  with the same pixels. The bench draws `m_axis_tready` at random, and each
+  simulator and seed gives it other numbers. With the draws fixed, both
+  simulators put the window at 102,060 to 306,416, so the design is not the
+  cause, and the open simulator reads sign-off's window when given sign-off's
+  seed (`+verilator+seed+1`). The draws stay, as the bench is locked, and so
+  does a race in its ring receiver that can take a response one ring cycle
+  late (record "Throughput window across simulators").
 - The bench's twelve runs take more than the 40 s that sign-off suggests:
   56 s in R5. The workload binds, with its window of 204,343 cycles in
   387,455.
