@@ -54,7 +54,9 @@ workload = "test=workload"
 # In the workload run those beats are accepted at the rising edges that end clk cycles
 # 102,073 and 306,416; the clock starts low with a first rising edge at half a period, so
 # cycle C ends at (C + 0.5) x 0.952 ns: 97,173.97 and 291,708.51 ns, taken to the nanosecond
-# inside the window
+# inside the window. The bench draws m_axis_tready at random, so these are the cycles of
+# sign-off's own run at its seed 1. Our bench and other seeds put the beats some tens of
+# cycles elsewhere, which is why the window is taken from the activity run's log.
 from_ns = 97174
 to_ns = 291708
 
