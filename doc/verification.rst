@@ -224,6 +224,16 @@ build. The build log and one log per run are written to ``build/tb/``, and
 the script prints each run's time and last line and exits non-zero when a
 run fails. ``make bench`` runs the runs listed in ``design.json``.
 
+Sign-off also gives every run ``+verilator+seed+1``, which the script leaves
+out, and our simulator has a random generator of its own. The bench's random
+draws (``tready``, input gaps and the ring's stalls) therefore differ between
+the three, and so do the cycles of the workload's throughput window, by some
+tens of cycles (102,101 to 306,436 here, 102,073 to 306,405 in ``make
+bench`` and 102,073 to 306,416 in sign-off). With the draws fixed, both
+simulators give the same cycles. ``pixels_per_kcycle`` and
+``worst_segment_cycles`` read 962 and 9,070 in every one of these runs
+(record "Throughput window across simulators").
+
 Cases
 -----
 
