@@ -17,9 +17,10 @@ them (``tb/idc_tb.sv`` line 315, ``READY_MOSTLY``). Each simulator gives the
 bench other numbers:
 
 - The open simulator draws every ``$urandom`` of the bench from one
-  generator, seeded by ``+verilator+seed+N``. Sign-off passes seed 1 to each
-  run, while ``tests/run_bench.sh`` passes none, and the simulator then
-  seeds the generator from the C library's default. The ring's draws in the
+  generator, seeded by ``+verilator+seed+N``. Sign-off passes seed 1 to its
+  bench and power runs and seeds 1 to 3 to the gatesim starts.
+  ``tests/run_bench.sh`` passes none, and the simulator then seeds the
+  generator from the C library's default. The ring's draws in the
   ``ring_clk`` process (lines 538 to 540, four a ring cycle) come from the
   same generator, so they move the ``tready`` sequence as well.
 - Our simulator accepts the same plusarg and runs without it as with seed
@@ -107,7 +108,7 @@ open simulator, RTL, seed 1             ``build/tb-open/obj/idc_tb +test=workloa
 sign-off's bench, RTL                   R5, ``make signoff SIGNOFF_FLAGS=--release``                        a15462f  102,073 to 306,416
 sign-off's gatesim, both netlists       R5, as above (seed 1 and all ones)                                  a15462f  102,073 to 306,416
 sign-off's power, final netlist         R5, as above (the activity run, seed 1)                             a15462f  102,073 to 306,416
-all of the above, draws fixed per site  scratch copy of the bench, as under "Evidence"                      e87555b  102,060 to 306,416
+both simulators, RTL, draws fixed       scratch copy of the bench, as under "Evidence"                      e87555b  102,060 to 306,416
 ======================================= =================================================================== ======== ====================
 
 ``make bench`` passed all twelve runs in 48.6 s. Sign-off's gatesim group
@@ -122,9 +123,8 @@ The ``[power]`` window of the sign-off configuration should stay at
 whose activity sign-off counts, the final netlist's workload at seed 1
 (102,073 to 306,416), and not those of our bench, which would end the
 window 11 cycles early. A new seed, or a new generator in the open
-simulator, moves that run's window by some tens of cycles, which changes
-the power figure by about a hundredth of a percent. After each sign-off
-run, the window line of the activity run's log should still read 102,073
+simulator, would move that run's window by some tens of cycles. After each
+sign-off run, the window line of the activity run's log should still read 102,073
 to 306,416.
 
 Also found
