@@ -48,6 +48,7 @@ release_1_2 R5      release bars       +20.0     0          +9.7     0 edges    
 hold_census_1_3     release, census    n/a       n/a        +5.6     n/a           n/a   183,713
 tready_gap_1_3      release, port path +1.2      0          n/a      n/a           n/a   183,713
 sram_alignment_1_3  trial m4, SRAM clk  n/a       n/a        n/a      n/a           n/a   183,713
+window_cycles_1_3   bench, simulators  n/a       n/a        n/a      n/a           n/a   n/a
 =================== ================== ========= ========== ======== ============= ===== =================
 
 Records:
@@ -138,3 +139,8 @@ Records:
   (gated macros on the tree), by group, the clock tree's levels with the
   reset synchronizers' branches, and the 30 ps window of ``make
   sram-clock-alignment``. No path is timed, so the slack columns are empty.
+- ``window_cycles_1_3.rst``: why our simulator, the open simulator and
+  sign-off's netlist runs put the workload's throughput window at other
+  ``clk`` cycles (the bench's random ``tready``), the windows with the draws
+  fixed, the power window that follows sign-off's own run, and a race in
+  the bench's ring receiver.
