@@ -156,10 +156,23 @@ def check_clock_gates(checks, design, instances):
                     frontier.append(pins["Y"])
         return count
 
+    def clock_sinks(net):
+        """The pins that a clock net reaches through the tree's buffers and inverters."""
+        sinks = []
+        frontier = [net]
+        while frontier:
+            for name, pin in loads.get(frontier.pop(), []):
+                master, pins = instances[name]
+                if FOLLOWERS.match(master):
+                    frontier.append(pins["Y"])
+                else:
+                    sinks.append((name, pin))
+        return sinks
+
     gates = sorted(name for name, (master, _) in instances.items() if master.startswith("ICG"))
     macros = sorted(name for name, (master, _) in instances.items() if master.startswith("fakeram7_"))
     macro_clocks = {(name, "clk") for name in macros}
-    sram_gates = [name for name in gates if macro_clocks & set(loads.get(instances[name][1]["GCLK"], []))]
+    sram_gates = [name for name in gates if macro_clocks & set(clock_sinks(instances[name][1]["GCLK"]))]
     logic_gates = [name for name in gates if name not in sram_gates]
 
     # Gates of the registers
@@ -192,15 +205,15 @@ def check_clock_gates(checks, design, instances):
         clock, clock_inverted = source(pins["CLK"])
         if clock != "clk" or clock_inverted:
             wrong.append(f"{name} clock from {clock}")
-        gated = loads.get(pins["GCLK"], [])
+        gated = clock_sinks(pins["GCLK"])
         if len(gated) != 1:
             wrong.append(f"{name} drives {len(gated)} pins")
         test = pins["SE"]
         if test not in CONSTANT_LOW and not (test in driver and TIE_LOW.match(instances[driver[test]][0])):
             wrong.append(f"{name} test enable on {test}, not a tie-low cell")
-    ungated = sorted(set(macros) - {inst for name in sram_gates for inst, _ in loads[instances[name][1]["GCLK"]]})
+    ungated = sorted(set(macros) - {inst for name in sram_gates for inst, _ in clock_sinks(instances[name][1]["GCLK"])})
     wrong += [f"{name} clock not from a gate of its own" for name in ungated]
-    checks.expect(not wrong, "every SRAM gate runs from clk, drives one macro clock pin alone and has its "
+    checks.expect(not wrong, "every SRAM gate runs from clk, drives one macro clock pin alone (through clock buffers) and has its "
                   "test enable tied low in the netlist", "; ".join(wrong[:4]))
 
     # The same gates in the DEF, whose names escape the brackets
@@ -211,17 +224,31 @@ def check_clock_gates(checks, design, instances):
     members = {net: [(inst.replace("\\", ""), pin) for inst, pin in connections]
                for net, connections in design["nets"].items()}
     masters = {name.replace("\\", ""): comp["master"] for name, comp in design["components"].items()}
+    def def_sinks(net, source):
+        sinks = []
+        frontier = [(net, source)]
+        while frontier:
+            net, source = frontier.pop()
+            for inst, pin in members.get(net, []):
+                if inst == source:
+                    continue
+                if FOLLOWERS.match(masters.get(inst, "")):
+                    frontier.append((def_nets[inst].get("Y"), inst))
+                else:
+                    sinks.append((inst, pin))
+        return sinks
+
     wrong = []
     for name in sram_gates:
         nets = def_nets.get(name, {})
-        others = [(inst, pin) for inst, pin in members.get(nets.get("GCLK"), []) if inst != name]
+        others = def_sinks(nets.get("GCLK"), name)
         if len(others) != 1 or others[0][1] != "clk" or not masters.get(others[0][0], "").startswith("fakeram7_"):
             wrong.append(f"{name} gated clock on {others[:3]}")
         ties = [inst for inst, pin in members.get(nets.get("SE"), [])
                 if pin == "L" and TIE_LOW.match(masters.get(inst, ""))]
         if len(ties) != 1:
             wrong.append(f"{name} test enable net {nets.get('SE')} without a tie-low cell")
-    checks.expect(not wrong, "in the DEF every SRAM gate drives one macro clock pin alone and has its test "
+    checks.expect(not wrong, "in the DEF every SRAM gate drives one macro clock pin alone (through clock buffers) and has its test "
                   "enable on a tie-low cell", "; ".join(wrong[:4]))
     print(f"      SRAM gates: {len(sram_gates)}, test enables on "
           f"{len({instances[name][1]['SE'] for name in sram_gates})} tie nets")

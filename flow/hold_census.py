@@ -184,7 +184,7 @@ class Census:
         if not self.hold:
             fail("no hold buffers on the final layout")
         for name in self.hold:
-            if not self.final[name][0].startswith("BUF"):
+            if not self.final[name][0].startswith(("BUF", "HB")):
                 fail(f"hold buffer {name} is a {self.final[name][0]}")
         self.endpoints = {}
         self.classes = {}
