@@ -1,7 +1,7 @@
 Scan and clock gating
 =====================
 
-The idc block has full scan in 16 chains, 7 clock gates in front of
+The idc block has full scan in 16 chains, 11 clock gates in front of
 registers and one in front of each of the 30 SRAM macros. Every flop but the
 eight of the four reset synchronizers is a scan flop, and every register
 gate is held open by ``scan_en``, so a shift clocks every scan flop. This page
@@ -67,7 +67,15 @@ Gate                                        Clocks             Flops behind
 ``u_gather.u_clock_gate``                   gather             818
 ``u_transform.u_engine_gate``               level engine       2,534
 ``u_transform.u_output_gate``               output             794
+``u_dispatcher.u_stage_gate``               input stage        (RTL) 145
+``u_dispatcher.u_hold_gate``                hold words         (RTL) 131
+``u_dispatcher.u_parse_gate``               header parts       (RTL) 165
+``u_dispatcher.u_free_gate``                free word queues   (RTL) 176
 =========================================== ================== =============
+
+The four dispatcher gates came after the layout at commit 1aae34c, so their
+counts are RTL bits. In synthesis of the RTL with them, 13,033 of the 15,143
+registers are behind a gate (12,450 without them).
 
 In the layout at commit 1aae34c that puts 12,430 of the 15,115 scan flops
 behind a gate. The other 2,685 run on the ungated clocks: 1,272 in the

@@ -238,6 +238,32 @@ stand-ins for a unit that has not landed.
 Both benches run at three lanes, the block's default. Their builds go to
 ``build/dispatch`` unless ``BUILD`` names another folder.
 
+Clock gating
+------------
+
+The dispatcher holds four banks of registers that load on a known condition
+and keep their value otherwise, so each sits behind its own
+``idc_clock_gate`` with that condition as the enable and ``test_enable``
+(``scan_en`` at the top) holding it open in shift. The registers keep their
+``if`` and their names, so the gate only removes clock edges on which
+nothing would load.
+
+================ ============================ =========================================== =========== ===========
+Gate             Enable                       Registers                                   RTL bits    Enable high
+================ ============================ =========================================== =========== ===========
+``u_stage_gate`` ``input_accept``             ``stage_data``, ``stage_keep``,             145         4.2%
+                                              ``stage_last``
+``u_hold_gate``  ``beat_accept`` or a         ``hold_words``, ``hold_count``              131         21%
+                 granted ring write
+``u_parse_gate`` ``state == S_PARSE``         ``part1a`` to ``part4``, ``header_length``  165         0.05%
+``u_free_gate``  ``pushed``                   ``free_words`` of every lane                176         0.04%
+================ ============================ =========================================== =========== ===========
+
+The last column is the share of the workload's throughput window (rows 48 to
+144) in which the enable is high, from ``make register-gating``. The free word
+queues load on a booking for their own lane only, so their common gate opens
+on any booking (``pushed``) and each queue still checks ``push``.
+
 Timing
 ------
 

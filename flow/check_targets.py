@@ -19,8 +19,8 @@ VT_NAMES = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FOLLOWERS = re.compile(r"^(BUF|HB|INV)")
 
-# Gates besides the one in each lane: the gather, the transform engine and the output
-SHARED_CLOCK_GATES = 3
+# Gates besides the one in each lane: the gather, the transform engine, the output and four in the dispatcher
+SHARED_CLOCK_GATES = 7
 # One gate in front of each SRAM macro, with its test enable tied low
 SRAM_MACROS = 30
 TIE_LOW = re.compile(r"^TIELO")

@@ -117,6 +117,16 @@ module idc_dispatcher
     pushed_words <= commit_words;
   end
 
+  // free word queues, written only on a booking
+  logic free_clock;
+
+  idc_clock_gate u_free_gate (
+    .clk         (clk),
+    .enable      (pushed),
+    .test_enable (test_enable),
+    .gated_clk   (free_clock)
+  );
+
   for (genvar i = 0; i < LANES; i++) begin : g_ring
     logic        push;
     logic [10:0] added;
@@ -145,7 +155,7 @@ module idc_dispatcher
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge free_clock) begin
       if (push) begin
         free_words[i][free_write[i]] <= pushed_words;
       end
@@ -194,7 +204,16 @@ module idc_dispatcher
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage_clock;
+
+  idc_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (input_accept),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
     if (input_accept) begin
       stage_data <= s_axis_tdata;
       stage_keep <= s_axis_tkeep;
@@ -234,7 +253,16 @@ module idc_dispatcher
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic hold_clock;
+
+  idc_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (beat_accept || (write_valid && write_ready)),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
     if (beat_accept) begin
       for (int w = 0; w < 4; w++) begin
         hold_words[w] <= {beat_masked[32*w +: 8], beat_masked[32*w+8 +: 8],
@@ -304,7 +332,16 @@ module idc_dispatcher
     parse_length = offset4 + (header[2][0] ? 5'd8 : 5'd0);
   end
 
-  always_ff @(posedge clk) begin
+  logic parse_clock;
+
+  idc_clock_gate u_parse_gate (
+    .clk         (clk),
+    .enable      (state == S_PARSE),
+    .test_enable (test_enable),
+    .gated_clk   (parse_clock)
+  );
+
+  always_ff @(posedge parse_clock) begin
     if (state == S_PARSE) begin
       part1a <= {header[0], header[1], header[2]};
       part1b <= header[3];
