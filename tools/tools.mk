@@ -10,6 +10,8 @@ SYNTH_TOOL_FILES = tools/synth.tcl
 # Place and route, which takes OpenROAD's command line and scripts
 PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 PNR_THREADS = 4
+# Router options of the layout stages' hold repair
+PNR_HOLD_HOOK = tools/hold_repair.tcl
 
 # Equivalence of the placed netlist with the RTL
 EQUIV_THREADS = 4
