@@ -4,7 +4,13 @@
 # narrow for coupling and variation, which the SDC's derates and uncertainty
 # already cover. So the margin goes into the hold uncertainty, with one value
 # for the registers and one for the SRAM clock pins, the repair aims just
-# under 0, and the SDC's own uncertainty is set again afterwards.
+# under 0, and the SDC's own uncertainty is set again afterwards. The
+# router's own options for this come from a hook.
+set hold_repair_options {}
+if {$::env(HOLD_REPAIR_HOOK) ne ""} {
+  source $::env(HOLD_REPAIR_HOOK)
+}
+
 proc repair_hold_margins {margin sram_margin} {
   set sdc [file join $::env(LAYOUT_DIR) hold_repair.sdc]
   write_sdc $sdc
@@ -38,7 +44,7 @@ proc repair_hold_margins {margin sram_margin} {
   if {[llength $delay_cells]} {
     unset_dont_use $delay_cells
   }
-  repair_timing -hold -hold_margin -0.001 -hold_missed_only
+  repair_timing -hold -hold_margin -0.001 {*}$::hold_repair_options
   if {[llength $delay_cells]} {
     set_dont_use $delay_cells
   }

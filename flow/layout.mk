@@ -27,7 +27,7 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) LAYOUT_DIR=$(LAYO
 FLOORPLAN_FILES = flow/read_views.tcl flow/floorplan.tcl flow/floorplan.py flow/pdn.tcl
 SCAN_FILES = flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan.tcl
 PLACE_FILES = flow/place.tcl
-CTS_FILES = flow/cts.tcl flow/hold_fast.tcl flow/hold_repair.tcl flow/read_corners.tcl flow/stage_report.tcl
+CTS_FILES = flow/cts.tcl flow/hold_fast.tcl flow/hold_repair.tcl $(PNR_HOLD_HOOK) flow/read_corners.tcl flow/stage_report.tcl
 
 # Clock tree and repair (ps)
 CTS_MAX_SKEW = 25
@@ -39,7 +39,7 @@ CTS_HOLD_MARGIN = 0
 CTS_SRAM_HOLD_MARGIN = 10
 HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_L
 CTS_SETTINGS = CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_REPAIR_TNS=$(CTS_REPAIR_TNS) CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) \
-	CTS_SRAM_HOLD_MARGIN=$(CTS_SRAM_HOLD_MARGIN) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)"
+	CTS_SRAM_HOLD_MARGIN=$(CTS_SRAM_HOLD_MARGIN) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)" HOLD_REPAIR_HOOK=$(PNR_HOLD_HOOK)
 
 # Routing
 # Beside every M7 strap the via stacks down to the rails leave a gcell only a
@@ -49,7 +49,7 @@ CTS_SETTINGS = CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_REPAIR_TNS=$(CTS_REPAIR_TNS) CTS
 # only horizontal layer for the outer stores' nets, and an M6 gcell edge holds
 # four or five tracks, so a 10% share took the fifth from most of them. M6
 # keeps all its tracks.
-ROUTE_FILES = flow/route.tcl flow/hold_repair.tcl flow/v1_keepouts.tcl flow/read_corners.tcl flow/stage_report.tcl
+ROUTE_FILES = flow/route.tcl flow/hold_repair.tcl $(PNR_HOLD_HOOK) flow/v1_keepouts.tcl flow/read_corners.tcl flow/stage_report.tcl
 ROUTE_LAYER_ADJUSTMENT = M2-M3 0 M4-M5 0.1 M6 0 M7 0.1
 # The global route's estimate read the SRAM pins 2 to 6 ps above their
 # extracted hold slack on the mean, and registers and scan inputs 0.4 to 2 ps below
@@ -128,9 +128,10 @@ $(ROUTED_DEF): $(LAYOUT_DIR)/route.sha $(CTS_DEF)
 
 # Hold ECO on the routed database, the final layout and its timing at each corner in each mode
 # The final layout is what the GDS, the hand-off views and sign-off read.
-ECO_FILES = flow/eco.tcl flow/hold_repair.tcl flow/v1_keepouts.tcl flow/final_report.tcl flow/read_corners.tcl flow/stage_report.tcl
+ECO_FILES = flow/eco.tcl flow/hold_repair.tcl $(PNR_HOLD_HOOK) flow/v1_keepouts.tcl flow/final_report.tcl flow/read_corners.tcl flow/stage_report.tcl
 ECO_HOLD_MARGIN = 5
-ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ROUTE_THREADS=$(ROUTE_THREADS) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)"
+ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ROUTE_THREADS=$(ROUTE_THREADS) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)" \
+	HOLD_REPAIR_HOOK=$(PNR_HOLD_HOOK)
 FINAL_ODB = $(LAYOUT_DIR)/6_eco.odb
 FINAL_DEF = $(LAYOUT_DIR)/final.def
 FINAL_NETLIST = $(LAYOUT_DIR)/final.v
