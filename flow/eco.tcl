@@ -48,7 +48,7 @@ remove_fillers
 global_route -start_incremental
 
 source flow/hold_repair.tcl
-repair_hold_margins $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
+repair_hold_margins $::env(ECO_HOLD_MARGIN) $::env(ECO_SRAM_HOLD_MARGIN)
 
 set locked {}
 foreach inst [$block getInsts] {

@@ -129,8 +129,13 @@ $(ROUTED_DEF): $(LAYOUT_DIR)/route.sha $(CTS_DEF)
 # Hold ECO on the routed database, the final layout and its timing at each corner in each mode
 # The final layout is what the GDS, the hand-off views and sign-off read.
 ECO_FILES = flow/eco.tcl flow/hold_repair.tcl $(PNR_HOLD_HOOK) flow/v1_keepouts.tcl flow/final_report.tcl flow/read_corners.tcl flow/stage_report.tcl
-ECO_HOLD_MARGIN = 5
-ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ROUTE_THREADS=$(ROUTE_THREADS) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)" \
+# Sign-off's extraction and timer read the near-critical hold endpoints of
+# release 1.3's first layout at FF up to 6.5 ps (scan inputs), 7.2 ps
+# (register data) and 10.5 ps (SRAM pins) below the router's, so the ECO's
+# 5 ps margin grows to cover that.
+ECO_HOLD_MARGIN = 8
+ECO_SRAM_HOLD_MARGIN = 12
+ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SRAM_HOLD_MARGIN=$(ECO_SRAM_HOLD_MARGIN) ROUTE_THREADS=$(ROUTE_THREADS) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)" \
 	HOLD_REPAIR_HOOK=$(PNR_HOLD_HOOK)
 FINAL_ODB = $(LAYOUT_DIR)/6_eco.odb
 FINAL_DEF = $(LAYOUT_DIR)/final.def
