@@ -25,7 +25,7 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) LAYOUT_DIR=$(LAYO
 	PYTHON=$(PYTHON)
 
 FLOORPLAN_FILES = flow/read_views.tcl flow/floorplan.tcl flow/floorplan.py flow/pdn.tcl
-SCAN_FILES = flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan.tcl
+SCAN_FILES = flow/scan_swap.tcl flow/scan_order.tcl flow/scan_stitch.tcl flow/scan.tcl
 PLACE_FILES = flow/place.tcl
 CTS_FILES = flow/cts.tcl flow/hold_fast.tcl flow/hold_repair.tcl flow/read_corners.tcl flow/stage_report.tcl
 

@@ -1,8 +1,8 @@
 # Scan chains by location: chains 0 to 14 on clk, chain 15 on ring_clk
 
+source flow/scan_order.tcl
 set block [ord::get_db_block]
 set main_chains 15
-set strip_height [ord::microns_to_dbu 5.4]
 
 # The port behind a clock net, through clock gates and buffers
 proc clock_root {net} {
@@ -33,27 +33,28 @@ proc clock_root {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
-# Serpentine order: strips 5.4 um tall from north to south, each walked
-# east and west in turn, so that neighbours on a chain are neighbours on silicon
-proc serpentine {flops strip_height} {
-  set keyed {}
-  foreach flop $flops {
-    lassign [$flop getLocation] x y
-    set strip [expr {-$y / $strip_height}]
-    set along [expr {$strip % 2 ? -$x : $x}]
-    lappend keyed [list $strip $along $flop]
+# The clock gate behind a clock net, through buffers, or none
+proc clock_gate {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $entry 2]
-  }
-  return $ordered
-}
-
-# A chain may not end on the first stage of a synchronizer, whose output
-# would then reach a port unsynchronized.
-proc first_stage {flop} {
-  return [regexp {stage1} [$flop getName]]
+  return ""
 }
 
 # Scan flops by clock domain
@@ -69,26 +70,48 @@ foreach inst [$block getInsts] {
   dict lappend domains $root $inst
 }
 
+# Clock gate groups
+# Neighbours on a chain behind different clock gates see the skew between the
+# gated branches, which the hold repair then pads at SI. The clk flops are
+# grouped by the gate behind them (or none), each group is walked along its own
+# serpentine, and the groups follow one another from north to south by their
+# mean height, so a chain changes branch only where one group ends.
+set groups [dict create]
+foreach flop [dict get $domains clk] {
+  dict lappend groups [clock_gate [[$flop findITerm CLK] getNet]] $flop
+}
+set keyed {}
+dict for {gate flops} $groups {
+  set sum 0
+  foreach flop $flops {
+    incr sum [lindex [$flop getLocation] 1]
+  }
+  lappend keyed [list [expr {-$sum / [llength $flops]}] $gate]
+}
+set main {}
+foreach entry [lsort -integer -index 0 $keyed] {
+  set gate [lindex $entry 1]
+  set flops [dict get $groups $gate]
+  puts "scan group [expr {$gate eq "" ? "ungated" : $gate}]: [llength $flops] flops"
+  lappend main {*}[serpentine $flops]
+}
+
 # Chains
 set chains {}
-set main [serpentine [dict get $domains clk] $strip_height]
 set count [llength $main]
 for {set chain 0} {$chain < $main_chains} {incr chain} {
   set first [expr {$chain * $count / $main_chains}]
   set last [expr {($chain + 1) * $count / $main_chains - 1}]
   lappend chains [lrange $main $first $last]
 }
-lappend chains [serpentine [dict get $domains ring_clk] $strip_height]
+lappend chains [serpentine [dict get $domains ring_clk]]
 
 # Stitching
 set report [open $::env(LAYOUT_DIR)/scan_chains.txt w]
 set tie_drivers {}
 set chain 0
 foreach flops $chains {
-  set end [expr {[llength $flops] - 1}]
-  if {[first_stage [lindex $flops $end]]} {
-    set flops [lreplace $flops $end-1 $end [lindex $flops $end] [lindex $flops $end-1]]
-  }
+  set flops [safe_end $flops]
 
   set port [$block findBTerm "scan_in\[$chain\]"]
   set input [$port getNet]
