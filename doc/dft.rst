@@ -20,26 +20,36 @@ asynchronous DFFASRHQNx1 flops of the reset synchronizers have no scan twin
 and stay off the chains.
 
 ``flow/scan_stitch.tcl`` stitches the chains after a first global placement.
-It orders the flops of each clock domain along a serpentine, in strips 5.4 um
-tall from north to south, so that neighbours on a chain are neighbours on
-silicon. The ``clk`` flops are cut into chains 0 to 14 of equal length and the
-``ring_clk`` flops form chain 15, so no chain crosses a domain. A chain may not
-end on the first stage of a synchronizer. Each ``scan_out`` port is driven
-through a BUFx2 from the last flop. The stitching writes
+The ``clk`` flops are first grouped by the clock gate that they sit behind,
+with the ungated flops as a group of their own. Two neighbours on a chain
+behind different gates see the skew between the gated branches, which the
+hold repair would pad with a buffer at ``SI``. Within a group the flops are
+ordered along a serpentine, in strips 5.4 um tall from north to south, so
+that neighbours on a chain are neighbours on silicon, and the groups follow
+each other by their mean height, also from north to south. This list is cut
+into chains 0 to 14, whose lengths differ by one flop at most, so a chain
+changes gated branch only where one group ends. The ``ring_clk`` flops form
+chain 15 along a serpentine of their own, and no chain crosses a domain. A
+chain may not end on the first stage of a synchronizer, so such a flop swaps
+places with the one before it. Each ``scan_out`` port is driven through a
+BUFx2 from the last flop. The stitching writes
 ``build/layout/scan_chains.txt``, with the clock, length and end flops of each
 chain.
 
-In the layout at commit 1aae34c the chains are these:
+The order by gate took the hold buffers at ``SI`` from 1,486 to 82 in the
+layout of commit 144b48f (record "Scan chain order and the hold buffers at
+scan inputs"). In that layout the chains are these:
 
 ================================ ============ ============== ===============
 Chains                           Clock        Length (flops) Output inverted
 ================================ ============ ============== ===============
-0                                ``clk``      1,001          yes
-1 to 14                          ``clk``      1,002          no
+0 to 2, 4 to 6, 8 to 10, 12, 13  ``clk``      1,003          yes
+3, 7, 11, 14                     ``clk``      1,004          no
 15                               ``ring_clk`` 86             no
 ================================ ============ ============== ===============
 
-The 15,115 scan flops are 15,077 SDFHx1, 33 SDFHx2 and 5 SDFHx3.
+The 15,135 scan flops of the final layout are 15,068 SDFHx1, 61 SDFHx2 and
+6 SDFHx3.
 
 Inversion along a chain
 ~~~~~~~~~~~~~~~~~~~~~~~

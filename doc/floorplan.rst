@@ -224,9 +224,12 @@ drive, which also has only a QN output, so every functional net stays as it
 is and each chain inverts at every stage. The four reset synchronizers use
 asynchronous flops, which have no scan twin, and stay off the chains.
 
-After a first global placement the flops are ordered along a serpentine path
-in strips 5.4 um tall from north to south, and that order is cut into 15
-chains of equal length on ``clk``. The ``ring_clk`` flops make chain 15, so no
+After a first global placement the ``clk`` flops are grouped by the clock
+gate in front of them, each group is ordered along a serpentine path in
+strips 5.4 um tall from north to south, and the groups, taken north to south,
+are cut into 15 chains of equal length. A chain then crosses from one gated
+branch to another only where a group ends, which keeps the branch skew off
+most scan inputs. The ``ring_clk`` flops make chain 15, so no
 chain crosses clock domains. A chain never ends on the first stage of a
 synchronizer. Each chain starts at ``scan_in[n]`` in the north and ends in
 ``scan_out[n]`` in the south through a buffer, which replaces the constant

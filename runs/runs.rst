@@ -49,6 +49,7 @@ hold_census_1_3     release, census    n/a       n/a        +5.6     n/a        
 tready_gap_1_3      release, port path +1.2      0          n/a      n/a           n/a   183,713
 sram_alignment_1_3  trial m4, SRAM clk  n/a       n/a        n/a      n/a           n/a   183,713
 window_cycles_1_3   bench, simulators  n/a       n/a        n/a      n/a           n/a   n/a
+scan_order_1_3      ECO, census        +37.6     0          +5.1     0 edges       0     183,713
 =================== ================== ========= ========== ======== ============= ===== =================
 
 Records:
@@ -144,3 +145,7 @@ Records:
   ``clk`` cycles (the bench's random ``tready``), the windows with the draws
   fixed, the power window that follows sign-off's own run, and a race in
   the bench's ring receiver.
+- ``scan_order_1_3.rst``: the scan chains stitched clock gate by clock gate,
+  which took the hold buffers at scan inputs from 1,486 to 82, and two
+  trials that walk each chain clock leaf by clock leaf after the tree. The
+  row is the committed order, with the flow's final reports in ``func``.
