@@ -135,7 +135,12 @@ ECO_FILES = flow/eco.tcl flow/hold_repair.tcl $(PNR_HOLD_HOOK) flow/v1_keepouts.
 # 5 ps margin grows to cover that.
 ECO_HOLD_MARGIN = 8
 ECO_SRAM_HOLD_MARGIN = 12
-ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SRAM_HOLD_MARGIN=$(ECO_SRAM_HOLD_MARGIN) ROUTE_THREADS=$(ROUTE_THREADS) HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)" \
+# The ECO loads FF alone, where the hold buffers' weak drive shows no slew
+# trouble, and no later stage repairs slew. In release 1.3's first layout its
+# HB1xp67 cells, new or sized down from a BUFx3, drove 0.34 ns at SS against
+# the 0.32 ns limit, so the ECO keeps to the platform's buffers.
+ECO_HOLD_DELAY_CELLS =
+ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SRAM_HOLD_MARGIN=$(ECO_SRAM_HOLD_MARGIN) ROUTE_THREADS=$(ROUTE_THREADS) HOLD_DELAY_CELLS="$(ECO_HOLD_DELAY_CELLS)" \
 	HOLD_REPAIR_HOOK=$(PNR_HOLD_HOOK)
 FINAL_ODB = $(LAYOUT_DIR)/6_eco.odb
 FINAL_DEF = $(LAYOUT_DIR)/final.def

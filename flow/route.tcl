@@ -61,10 +61,7 @@ stage_report $layout/5_groute
 # The global route's wires show hold misses at the fast corner that the
 # placement estimate did not.
 global_route -start_incremental
-# Sign-off read one buffer of release 1.3's first layout at 0.3215 ns of
-# slew at SS, over the 0.32 ns limit that the global route's estimate met,
-# so the repair keeps a tenth of each limit in hand.
-repair_design -slew_margin 10
+repair_design
 repair_timing -setup -setup_margin 0 -repair_tns $::env(CTS_REPAIR_TNS)
 source flow/hold_repair.tcl
 repair_hold_margins $::env(ROUTE_HOLD_MARGIN) $::env(ROUTE_SRAM_HOLD_MARGIN)
