@@ -56,16 +56,16 @@ The tree is built with a skew bound of 25 ps. Its wires are estimated on M5
 the tree is routed on M4 to M7. Buffers are BUFx4 to BUFx12f, with a BUFx16f
 at the root.
 
-The SRAMs need care. Left to itself the builder puts the 30 macros on a tree
-of their own, which clocks them well ahead of the registers that feed them
-and costs many hold buffers. So their clock pins are taken off the net before
-the tree is built. Afterwards each SRAM gets a BUFx12f of its own at the edge
-of the spine, level with its pin, fed from the parent net of the nearest
-register leaf. An SRAM at the back of a wall is reached over the inner macros
-by a wire of up to 75 um, which the estimate makes slow. Its buffer therefore
-moves up the tree, one level at a time, until the SRAM is clocked within
-20 ps of the leaf beside it, unless a level would overshoot by more than it
-gains.
+Each SRAM sits behind its own clock gate, and the builder balances a gated
+branch, macro included, against the registers. So the macros stay on their
+gates' nets while the tree is built, and the builder clocks each gate early
+enough for its macro to be level with the registers. Until release 1.2 the
+macros' clock pins were taken off the tree and hung back on it afterwards,
+because an ungated macro would otherwise get a tree of its own, clocked well
+ahead of the registers around it. Behind a gate, that left the builder to
+balance the gate's clock pin like a register's, and the macro came 35 to
+90 ps late at FF, so that every short path into it needed hold buffers (run
+record "SRAM clock arrival against the writing registers").
 
 ``ring_clk`` (87 registers) gets a tree of its own. A clock port that the
 builder leaves without a buffer gets one, because sign-off wants a built tree
@@ -75,8 +75,7 @@ After the tree, ``::clock_tree_built`` is set and the functional SDC is read
 again, so that the port budgets count from the mean clock arrival. The SDC
 picks the register that stands for that arrival when it is read, so every
 stage estimates or reads the wires before it reads the SDC. Setup is then
-repaired at SS and hold at both corners with a margin of 10 ps, followed by
-legal placement. ``flow/hold_fast.tcl`` repairs hold once more in a session
+repaired at SS and hold at both corners, followed by legal placement. ``flow/hold_fast.tcl`` repairs hold once more in a session
 with only FF loaded. With both corners loaded, the ports counted from a
 register whose arrival suits the slow corner, and the stream inputs came out
 about 13 ps better at FF than sign-off reads them one corner at a time (see
@@ -104,10 +103,15 @@ Routing
 -------
 
 The global route uses M2 to M7 for signals and M4 to M7 for clocks. The
-layer adjustments hold back 10% of M4 to M7 for the mouths of the lane
-stores' pin channels and nothing on M2 and M3. Beside every M7 strap the via
-stacks down to the rails leave a gcell only a few tracks on those two layers,
-and a share held back there took one of them. On average the route uses
+layer adjustments hold back 10% of M4, M5 and M7 for the mouths of the lane
+stores' pin channels and nothing on M2, M3 and M6. Beside every M7 strap the via
+stacks down to the rails leave a gcell only a few tracks on M2 and M3,
+and a share held back there took one of them. Over the inner lane stores M6
+is the only horizontal layer for the outer stores' read and write nets
+(about 500 a store). An M6 gcell edge there holds four or five tracks, and a
+10% share took the fifth from most of them, so that trial layouts of release
+1.3 overflowed by one track on two or three edges at the inner stores' pin
+columns. Without the share M6 has 14% more capacity and no edge overflows. On average the route uses
 under 11% of any layer's tracks.
 
 Detailed routing must start on a global route without overflow, that is with
@@ -117,9 +121,8 @@ there are some, so the route script deletes the report before each global
 route and stops with an error if a new one lists any edge. This covers the
 first global route and the incremental one after repair.
 
-After the global route, setup and hold are repaired again on its wires with a
-hold margin of 20 ps, because extraction took about 10 ps of hold from the
-global route's estimate at the SRAM inputs. The detailed route then runs on
+After the global route, setup and hold are repaired again on its wires (see
+"Hold repair" below). The detailed route then runs on
 M2 to M7 with 8 threads. ASAP7 has no antenna rules and no diode cell, so the
 antenna check must come out empty and nothing is repaired.
 
@@ -140,16 +143,61 @@ landed 2 to 11 nm diagonally off the stack ends. The blockages keep them
 their adjusted capacity and the wire length. The routed block is timed on its
 extracted parasitics, read back from ``5_route.spef``.
 
+Hold repair
+-----------
+
+Hold is repaired in three stages: after the tree, on the global route's
+wires and in the ECO on the extracted wires. Each stage gives its margin to
+the repair as extra hold uncertainty and lets the repair aim just under 0,
+because at a margin of 0 or more the repair also pads endpoints that it
+judges narrow for coupling and variation, which the SDC's derates and
+uncertainty already cover (run record "Hold ECO without padding"). The
+repair is also told to keep nothing in hand at endpoints that meet the
+margin. The SRAM clock pins get their own uncertainty, since the estimates
+err most at the SRAM inputs. The margins come from the census of release
+1.2's final netlist, which compared each estimate with the extracted hold
+slack of the same endpoints at FF (run record "Hold buffers of release 1.2
+by stage and class"):
+
+================ ======================= ===================== ==========================
+Endpoints        Placement estimate      Global route estimate Margin (tree, global route)
+                 minus extraction (mean) minus extraction      
+================ ======================= ===================== ==========================
+SRAM address     +11.0 ps                +6.2 ps               10 ps, 5 ps
+SRAM data        +8.5 ps                 +2.6 ps               10 ps, 5 ps
+SRAM enable      +1.1 ps                 +2.0 ps               10 ps, 5 ps
+Scan inputs      -0.3 ps                 -0.4 ps               0, 0
+Register data    -0.5 ps                 -2.0 ps               0, 0
+================ ======================= ===================== ==========================
+
+A positive difference means that the estimate promised more slack than the
+wires gave. The ECO closes what the estimates missed (see below).
+
+The repair may also use the kit's hold buffers (``HB1xp67`` to ``HB4xp67``),
+which the platform bars with every other ``*xp*`` cell. They are freed for the
+hold repair alone, and not in the ECO. The ECO loads FF alone and no stage
+after it repairs slew, and on release 1.3's first layouts its HB1xp67 cells,
+new or sized down from a BUFx3, drove up to 0.34 ns of slew at SS against the
+0.32 ns limit. For their area they give about twice the delay of a
+BUFx2 (an HB4xp67 has 35 ps at FF into 1.44 fF for 0.102 um2, a BUFx2 has
+12 ps for 0.073 um2).
+
+Release 1.2 padded with a margin of 10 ps after the tree and 20 ps on the
+global route, on top of the padding. Its route stage alone added 16,146
+buffers, 10,698 of them at scan inputs, which met hold without any buffer in
+three cases out of four.
+
 Hold ECO
 --------
 
 ``make eco`` mends hold at FF on the routed database. It loads the fast
 corner alone with the extracted parasitics, removes the fill, and repairs hold
-with a margin of 5 ps over the 8 ps uncertainty. The margin is given to the
-repair as extra hold uncertainty, with the repair's own margin just under 0,
-because at a margin of 0 or more the repair also pads endpoints that it judges
-narrow for coupling and variation, which the SDC's derates and uncertainty
-already cover (run record "Hold ECO without padding"). Every old cell is locked
+as above, with margins of 8 ps at the registers and 12 ps at the SRAM pins
+over the 8 ps uncertainty. These are the 5 ps margin of release 1.2, grown
+by what sign-off read below the router at FF on the endpoints within 15 ps
+of failing in release 1.3's first layout: up to 6.5 ps at scan inputs,
+7.2 ps at register data pins and 10.5 ps at SRAM pins, with 5 endpoints
+failing by up to 3.7 ps where the router read at least +5 ps. Every old cell is locked
 while the new and resized ones are legalized. The wires of each net on a
 changed cell are destroyed and routed again, globally and in detail with the
 same V1 blockages, and the rows are filled again. The stage extracts the
