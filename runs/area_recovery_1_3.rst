@@ -45,7 +45,7 @@ F1          the dispatcher's four register gates back         3,058 (253)     13
             (RTL)                                                                             buffers, 13,657.0 um2
 F3          ECO margins 8 and 12 ps, slew kept 10% in hand    3,058 (253)     13,643          routed, 4,247 hold
             on the global route                                                               buffers, 13,692.5 um2
-F4          scan chains stitched clock gate by clock gate;    1,665 (141)     13,562          routed, 2,245 hold
+F4          scan chains stitched clock gate by clock gate;    1,665 (139)     13,524          routed, 2,245 hold
             the ECO without the kit's hold buffers, the                                       buffers, 13,607.3 um2
             slew margin taken back (release 1.3)
 =========== ================================================= =============== =============== =====================
@@ -167,6 +167,28 @@ and the check fails there for two macros at SS. The tree was balanced on
 the estimate of the long gate-to-macro clock wires, which the extraction
 reads faster. An early macro eases hold at its inputs and costs setup, and
 setup at SS on the paths into those macros was not traced.
+
+Setup at SS
+-----------
+
+The five worst setup paths of ``clk`` at SS in sign-off's report of run R6
+(``timing/func/SS/setup.rpt``) on release 1.3's layout, with the hold
+buffers among their cells:
+
+======== =================================================== ==================================================== =============
+Slack    From                                                To                                                   Hold buffers
+======== =================================================== ==================================================== =============
++38.5 ps ``s_axis_tuser[5]``                                 ``u_dispatcher.words_needed[7]``                     4 of 25
++41.0 ps ``s_axis_tuser[5]``                                 ``u_dispatcher.words_needed[10]``                    4 of 25
++45.2 ps ``s_axis_tuser[5]``                                 ``u_dispatcher.words_needed[4]``                     4 of 25
++48.9 ps ``s_axis_tuser[5]``                                 ``u_dispatcher.words_needed[5]``                     3 of 24
++50.9 ps ``g_lane[2].u_lane.u_parser.item_length[1]``        ``g_lane[2].u_lane.u_window.fifo_data[1][28]``       2 of 46
+======== =================================================== ==================================================== =============
+
+The hold buffers on the input paths pad their hold at FF, where the port's
+minimum delay is 0. Release 1.2's worst path, lane 1's parser to its
+store's address through eight hold buffers at +20.0 ps, is no longer among
+them.
 
 Not run
 -------

@@ -50,6 +50,10 @@ tready_gap_1_3      release, port path +1.2      0          n/a      n/a        
 sram_alignment_1_3  trial m4, SRAM clk  n/a       n/a        n/a      n/a           n/a   183,713
 window_cycles_1_3   bench, simulators  n/a       n/a        n/a      n/a           n/a   n/a
 scan_order_1_3      ECO, census        +37.6     0          +5.1     0 edges       0     183,713
+area_recovery M4    ECO (flow)         +7.8      0          +5.2     0 edges       0     183,713
+area_recovery F1    sign-off, partial  +26.9     0          -3.7     0 edges       0     183,713
+area_recovery F3    sign-off, partial  +21.1     0          +3.2     0 edges       0     183,713
+release_1_3 R6      sign-off, record   +38.5     0          +4.8     0 edges       0     183,713
 =================== ================== ========= ========== ======== ============= ===== =================
 
 Records:
@@ -149,3 +153,10 @@ Records:
   which took the hold buffers at scan inputs from 1,486 to 82, and two
   trials that walk each chain clock leaf by clock leaf after the tree. The
   row is the committed order, with the flow's final reports in ``func``.
+- ``area_recovery_1_3.rst``: the trials of release 1.3's area recovery,
+  one measure at a time (M1 to F4), the M6 overflow at the inner lane
+  stores' pin columns, sign-off's hold and slew findings on F1 and F3, and
+  release 1.3's hold buffers by stage and class. The WNS and hold columns of
+  M4 are the flow's final report, those of F1 and F3 sign-off's partial runs.
+- ``release_1_3.rst``: release 1.3's recording run (R6), its clean
+  checkout runs (R7 and R8), the deck draws and the CI trial.
