@@ -7,7 +7,7 @@ stream. Its signal pins are on the north and south edges, its supply pins are
 the M7 straps over its whole height, and it draws nothing above M7. This page
 gives what the top level needs to place, feed, clock, time and test the four
 copies. The ports and registers are in the interface description. Every
-figure names its run, and the runs are listed at the end (H2 and R1).
+figure names its run, and the runs are listed at the end (H3 and R6).
 
 Hand-off views
 --------------
@@ -50,7 +50,7 @@ session. These are the exceptions between ``clk`` and ``ring_clk``, which
 apply only inside the block, and the setup false path to ``scan_out`` (see
 Scan). ASAP7 has one set of extraction rules, so every corner is extracted
 with the same rules. Each session extracts anew, and the three SPEF files of
-run H2 differ from each other in 153 to 172 of their 5.55 million lines, all of
+run H3 differ from each other in 273 to 307 of their 5.09 million lines, all of
 them capacitance and resistance entries, but in no net's total capacitance.
 
 The constraints in ``flow/constraints`` count the port budgets from the mean
@@ -58,13 +58,13 @@ clock arrival at the registers through a Tcl script of the sign-off
 installation. The hand-off SDC files are written after that script ran on the
 routed block with its clock tree, so each names the register clock pin that
 the timer chose as the reference (``-reference_pin``) and needs no script.
-The reference pins of both clocks differ from corner to corner in run H2,
+The reference pins of both clocks differ from corner to corner in run H3,
 which is why there is one file for each mode and corner. Each file is read
 back on the hand-off netlist in a session of its own, and ``make handoff``
 fails on any warning. Each is also timed on the routed block with its SPEF
 and must give the same slack report (worst slack, TNS and the five worst
 endpoints of every path group) as the constraints it came from, which all six
-did in run H2.
+did in run H3.
 
 The netlist leaves out the fill, decap and tap cells, which have no logic
 function, so an LVS netlist of the top must take the decap cells from the
@@ -74,7 +74,7 @@ cells in the GDS.
 ``flow/check_views.py`` checks the abstract and the GDS in the same target:
 the outline and signal pins against the DEF, every signal pin on the north
 or south edge, VDD and VSS on M7 alone, obstructions on M1 to M7, and no
-layer above M7 in either file. On run H2 it passed with 195 pins north, 103
+layer above M7 in either file. On run H3 it passed with 195 pins north, 103
 south and 24 shapes for each supply net. The abstract also obstructs the four
 threshold-voltage implant layers (LVTN, LVTP, SLVTN and SLVTP) over the die.
 
@@ -89,73 +89,75 @@ hold) and the latest and earliest time that each output changes. The model
 is taken the way the top will time it: setup and hold arcs plus the clock
 uncertainty (30 ps and 8 ps), output arcs under the 5% cell derate of the
 top, at 10 fF plus the model pin's own capacitance, which stands for the wire
-inside the block. The table gives, for run H2, the worst port of each group
+inside the block. The table gives, for run H3, the worst port of each group
 and the largest difference between model and block over the group. A positive
 difference on setup, hold and the latest output time, and a negative one on
-the earliest output time, means that the model is pessimistic.
+the earliest output time, means that the model is pessimistic. A negative
+setup figure means that the input may still change after the clock edge at
+the pin, and a negative hold figure that it may already change before it.
 
 ====== ================= ========== ========== ========== ===============
 corner ports             arc        block (ps) model (ps) difference (ps)
 ====== ================= ========== ========== ========== ===============
-SS     stream inputs     setup      50.7       50.8       +0.2
-SS     stream inputs     hold       352.8      352.8      +0.0
-SS     ``s_axis_tready`` output max 731.1      731.4      +0.4
-SS     ``s_axis_tready`` output min 540.4      540.3      -0.1
-SS     pixel outputs     output max 829.5      830.7      +1.2
-SS     pixel outputs     output min 484.3      484.0      -0.5
-SS     ``m_axis_tready`` setup      134.6      134.6      +0.0
-SS     ``m_axis_tready`` hold       204.2      204.2      +0.0
-SS     ring inputs       setup      268.2      278.6      +10.5
-SS     ring inputs       hold       24.5       24.5       +0.2
-SS     ring outputs      output max 670.1      670.7      +6.8
-SS     ring outputs      output min 351.3      350.7      -0.6
-TT     stream inputs     setup      24.1       24.1       +0.1
-TT     stream inputs     hold       276.4      276.4      -0.0
-TT     ``s_axis_tready`` output max 541.7      541.8      +0.0
-TT     ``s_axis_tready`` output min 405.5      405.4      -0.0
-TT     pixel outputs     output max 636.3      636.9      +0.6
-TT     pixel outputs     output min 373.0      372.7      -0.4
-TT     ``m_axis_tready`` setup      70.7       70.7       +0.0
-TT     ``m_axis_tready`` hold       178.4      178.4      +0.0
-TT     ring inputs       setup      198.4      206.0      +7.6
-TT     ring inputs       hold       21.3       21.3       +0.1
-TT     ring outputs      output max 507.1      507.4      +4.4
-TT     ring outputs      output min 286.2      286.0      -0.7
-FF     stream inputs     setup      12.3       12.4       +0.1
-FF     stream inputs     hold       230.8      230.8      +0.0
-FF     ``s_axis_tready`` output max 433.6      433.8      +0.2
-FF     ``s_axis_tready`` output min 327.1      327.1      -0.0
-FF     pixel outputs     output max 527.4      528.1      +0.7
-FF     pixel outputs     output min 308.6      308.3      -0.3
-FF     ``m_axis_tready`` setup      43.7       43.7       +0.0
-FF     ``m_axis_tready`` hold       164.6      164.6      +0.0
-FF     ring inputs       setup      162.1      168.2      +9.0
-FF     ring inputs       hold       24.1       24.1       +0.1
-FF     ring outputs      output max 417.2      417.6      +3.6
-FF     ring outputs      output min 247.9      247.7      -0.7
+SS     stream inputs     setup      8.3        8.6        +0.3
+SS     stream inputs     hold       372.8      372.8      +0.0
+SS     ``s_axis_tready`` output max 777.8      778.4      +0.5
+SS     ``s_axis_tready`` output min 536.6      536.1      -0.5
+SS     pixel outputs     output max 775.7      776.8      +1.1
+SS     pixel outputs     output min 507.4      507.3      -0.4
+SS     ``m_axis_tready`` setup      -31.3      -31.3      +0.0
+SS     ``m_axis_tready`` hold       364.5      364.5      +0.0
+SS     ring inputs       setup      333.7      344.0      +10.3
+SS     ring inputs       hold       -18.0      -18.0      +10.1
+SS     ring outputs      output max 688.0      688.6      +7.6
+SS     ring outputs      output min 375.0      374.9      -2.9
+TT     stream inputs     setup      -13.6      -13.4      +0.2
+TT     stream inputs     hold       293.3      293.3      +0.0
+TT     ``s_axis_tready`` output max 585.9      586.1      +0.2
+TT     ``s_axis_tready`` output min 407.2      407.1      -0.2
+TT     pixel outputs     output max 598.1      598.7      +0.6
+TT     pixel outputs     output min 385.9      385.7      -0.3
+TT     ``m_axis_tready`` setup      -36.6      -36.6      +0.0
+TT     ``m_axis_tready`` hold       290.6      290.6      +0.0
+TT     ring inputs       setup      256.3      263.8      +7.5
+TT     ring inputs       hold       -8.5       -8.5       +6.8
+TT     ring outputs      output max 519.7      520.1      +4.0
+TT     ring outputs      output min 300.2      300.2      -1.6
+FF     stream inputs     setup      -22.4      -22.3      +0.2
+FF     stream inputs     hold       248.5      248.5      +0.0
+FF     ``s_axis_tready`` output max 475.6      475.9      +0.3
+FF     ``s_axis_tready`` output min 333.7      333.6      -0.1
+FF     pixel outputs     output max 499.2      500.0      +0.7
+FF     pixel outputs     output min 316.4      316.2      -0.3
+FF     ``m_axis_tready`` setup      -36.2      -36.2      -0.0
+FF     ``m_axis_tready`` hold       247.6      247.6      +0.0
+FF     ring inputs       setup      212.9      219.1      +6.2
+FF     ring inputs       hold       1.5        1.5        +5.5
+FF     ring outputs      output max 426.6      426.7      +3.0
+FF     ring outputs      output min 255.3      255.2      -1.4
 ====== ================= ========== ========== ========== ===============
 
 The stream inputs are the ``s_axis`` inputs and the pixel outputs the
 ``m_axis`` outputs. The ring inputs are ``ring_in_valid``, ``ring_in_first``,
 ``ring_in_data`` and ``ring_out_ready``, and the ring outputs the other four
-ring ports. The model is within 1.2 ps of the block at every port on ``clk``
+ring ports. The model is within 1.1 ps of the block at every port on ``clk``
 (the latest output time of ``m_axis_tvalid`` at SS). On the ring it is up to
-10.5 ps pessimistic, on the setup of ``ring_in_first`` and ``ring_in_valid``
-and the latest output time of ``ring_in_ready`` and ``ring_out_valid``, which
-have long nets inside the block. That costs nothing against the 4 ns budgets.
-No model is optimistic by more than 0.20 ps (the latest output time of
-``ring_out_first`` at TT). The check fails where the model is more than 2 ps
-optimistic or more than 1% of the port's clock period pessimistic. Run on a
-copy of the SS model of run H2 with the fall table of the setup arc of
-``m_axis_tready``, the one that sets the port's figure, lowered by 10 ps, it
-failed with ``FAIL SS m_axis_tready: setup 124.61 ps in the model, 134.61 ps
-in the block``.
+10.3 ps pessimistic, on the setup of ``ring_in_first`` and ``ring_in_valid``,
+the hold of ``ring_in_valid`` and the latest output time of ``ring_in_ready``
+and ``ring_out_valid``, which have long nets inside the block. That costs
+nothing against the 4 ns budgets. No model is optimistic by more than
+0.04 ps (the latest output time of ``ring_out_first`` at TT). The check fails
+where the model is more than 2 ps optimistic or more than 1% of the port's
+clock period pessimistic. Run on a copy of the SS model of run H3 with both
+tables of the setup arc of ``m_axis_tready`` lowered by 10 ps, it failed with
+``FAIL SS m_axis_tready: setup -41.29 ps in the model, -31.29 ps in the
+block``.
 
-Note that the model asks the stream inputs to hold 353 ps after the ``clk``
-edge at the pin (SS), because the block's registers are clocked about 387 ps
+Note that the model asks the stream inputs to hold 373 ps after the ``clk``
+edge at the pin (SS), because the block's registers are clocked about 419 ps
 after it. The top must therefore clock the registers at the stream ports
 about as late as the block does (see Clocks). Note also that
-``ring_in_ready`` carries 34 fF of pin capacitance in the models, the wire
+``ring_in_ready`` carries 39 fF of pin capacitance in the models, the wire
 from its last driver to the pin. A timer that left an output pin's own
 capacitance out of the load would read that output too early.
 
