@@ -208,20 +208,20 @@ south ``ring_out_first``       output    1    M5    123.948
 .. pin table end
 
 The ring is a daisy chain of the four decoders. The ``ring_out_*`` pins of
-one block sit on its south edge at x = 105.0 to 108.3 um and the
-``ring_in_*`` pins of the next on its north edge at x = 104.8 to 108.4 um,
+one block sit on its south edge at x = 117.0 to 123.9 um and the
+``ring_in_*`` pins of the next on its north edge at x = 121.3 to 123.6 um,
 with the ready signal running back the other way, so each link runs the
 height of a block plus the way around it. Where the four blocks abut, that
 is around the end of the row, up to about 1.8 mm for the middle links. Each
 link must arrive within the next block's input budget of 4 ns after its mean
-``ring_clk`` arrival. At SS the block's ring outputs change at most 670 ps
-after the ``ring_clk`` edge at its pin and the mean arrival is 165 ps, so
+``ring_clk`` arrival. At SS the block's ring outputs change at most 688 ps
+after the ``ring_clk`` edge at its pin and the mean arrival is 146 ps, so
 wire and clock skew between the two blocks' ``ring_clk`` pins may take up to
-3.49 ns. For hold at FF, the outputs change no earlier than 248 ps and the
-next block's inputs must hold 24 ps, so the next block's ``ring_clk`` may
-lag by up to 224 ps plus the link's shortest delay. The budgets are stricter,
-since they let a ring input change no earlier than the mean arrival (112 ps
-at FF), which leaves 136 ps plus the link's shortest delay. The link delays
+3.46 ns. For hold at FF, the outputs change no earlier than 255 ps and the
+next block's inputs must hold 1.5 ps, so the next block's ``ring_clk`` may
+lag by up to 254 ps plus the link's shortest delay. The budgets are
+stricter, since they let a ring input change no earlier than the mean
+arrival (101 ps at FF), which leaves 154 ps plus the link's shortest delay. The link delays
 themselves are not timed here, since they depend on the top's routing.
 
 Power
@@ -275,27 +275,29 @@ ring links above.
 
 The port budgets of the block count from the mean arrival of the clock at
 its registers. The models give the insertion delay from the clock pin as a
-range over all clock sinks. Both are for an ideal edge at the pin (run H2):
+range over all clock sinks. Both are for an ideal edge at the pin (run H3):
 
 ======== ====== ===================== =======================
 clock    corner mean arrival (ps)     insertion delay (ps)
 ======== ====== ===================== =======================
-clk      SS     386.7                 361.4 to 515.3
-clk      TT     298.7                 283.6 to 387.1
-clk      FF     248.7                 233.8 to 315.9
-ring_clk SS     164.9                 160.8 to 168.6
-ring_clk TT     131.6                 128.4 to 134.6
-ring_clk FF     112.3                 109.6 to 114.8
+clk      SS     419.2                 368.1 to 443.6
+clk      TT     322.5                 289.1 to 342.3
+clk      FF     267.7                 245.0 to 284.4
+ring_clk SS     145.9                 142.4 to 149.1
+ring_clk TT     117.6                 114.8 to 120.2
+ring_clk FF     101.0                 98.6 to 103.1
 ======== ====== ===================== =======================
 
-The ``clk`` range is wide because its late end is an SRAM clock pin. Each of
-the 30 SRAM clock pins is driven by a clock gate of its own (ICGx2), so the
-SRAM insertion runs through the gate, which drives the macro's clock pin alone.
-At SS the late end is the clock pin of the line store's macro 0 and the early
-end a register of the transform's row filter (``out_sample[56]``), not an
-SRAM (run H2). The top should aim its
-stream-port registers at the mean arrival, since the block's own budgets of
-430 ps (``s_axis_*``) and 380 ps (``m_axis_*``) count from there.
+Each of the 30 SRAM clock pins is driven by a clock gate of its own (ICGx2)
+through one BUFx16f, and the clock tree balances each gated branch, macro
+included, against the registers. The SRAM clock pins therefore lie inside
+the registers' range. At SS the early end of the ``clk`` range is the clock
+pin of the band store's macro 12 and the late end a register of the gather
+(``track_index[7]``), and the 30 SRAM clock pins arrive at 368.1 to 438.4 ps
+(run H3). In release 1.2 the late end was the clock pin of the line store's
+macro 0, at 515.3 ps. The top should aim its stream-port registers at the
+mean arrival, since the block's own budgets of 430 ps (``s_axis_*``) and
+380 ps (``m_axis_*``) count from there.
 
 Resets
 ------
