@@ -335,8 +335,14 @@ Scan
 
 Sixteen chains run from ``scan_in[i]`` on the north edge to ``scan_out[i]``
 on the south edge. Chains 0 to 14 are on ``clk`` and chain 15 on
-``ring_clk``, and the reset synchronizers are on no chain. ``scan_chains.txt``
-lists each chain's clock, length and end flops (run H2):
+``ring_clk``, and the reset synchronizers are on no chain. The ``clk``
+chains are stitched clock gate group by clock gate group: the flops behind
+one gate, or behind none, follow a serpentine of their own, and the groups
+follow each other from north to south, so a chain changes gated branch only
+where a group ends. This order came with release 1.3, in place of one
+serpentine through all ``clk`` flops in release 1.2, so a test program must
+take its chains from this release's list. ``scan_chains.txt`` lists each
+chain's clock, length and end flops (run H3):
 
 ================================ ============ ============== ===============
 chains                           clock        length (flops) output inverted
@@ -354,29 +360,30 @@ inputs keep only their hold arcs, so shift timing at the top is taken from
 the ``shift`` SDC with the netlist and SPEF. The scan outputs keep both
 output arcs in the models, because the timer drops their setup false path,
 so the top must declare that false path again when it times ``func`` with
-the models. They also carry up to 94 fF of pin capacitance (``scan_out[0]``),
-the wire from their last buffer to the pin.
+the models. They also carry up to 122 fF of pin capacitance
+(``scan_out[5]``), the wire from their last buffer to the pin.
 
 ``scan_en`` is held by case analysis in both modes and is buffered inside as
-a tree to every scan flop and to the test enable of the seven clock gates of
-registers. The 30 SRAM clock gates have their test enable tied low, so
-``scan_en`` does not reach them. Timed on its own from the pin (run H2), it
-must be stable over this window around each clock edge at the clock pin:
+a tree to every scan flop and to the test enable of the 11 clock gates of
+registers, four of them the dispatcher's. The 30 SRAM clock gates have their
+test enable tied low, so ``scan_en`` does not reach them. Timed on its own
+from the pin (run H3), it must be stable over this window around each clock
+edge at the clock pin:
 
 ======== ====== ================== =================
 clock    corner before edge (ps)   after edge (ps)
 ======== ====== ================== =================
-clk      SS     1,317.5            398.5
-clk      TT     967.2              308.3
-clk      FF     791.5              252.8
-ring_clk SS     747.6              -382.6
-ring_clk TT     542.8              -282.5
-ring_clk FF     441.8              -226.6
+clk      SS     939.4              404.8
+clk      TT     710.5              313.4
+clk      FF     589.2              263.3
+ring_clk SS     413.7              -154.2
+ring_clk TT     310.9              -110.9
+ring_clk FF     256.0              -84.7
 ======== ====== ================== =================
 
 A negative figure after the edge means that ``scan_en`` may already change
 before it. The latest paths of ``scan_en`` end at scan flops on both clocks.
-At 10 ns the window leaves the top more than 8.2 ns to switch ``scan_en``
+At 10 ns the window leaves the top more than 8.6 ns to switch ``scan_en``
 between shift and capture.
 
 Estimates and what was not run
