@@ -228,7 +228,7 @@ Power
 -----
 
 The supply pins are the block's M7 straps, VDD from y = 2.151 to 792.729 um
-and VSS from y = 2.133 to at most 792.747 um (run H2). The 21 regular straps
+and VSS from y = 2.133 to at most 792.747 um (run H3). The 21 regular straps
 of each net are 0.544 um wide and 10.8 um apart, VDD centred at
 x = 10.26 + 10.8 k um and VSS at x = 4.86 + 10.8 k um (k = 0 to 20), and
 three narrow straps of each net (0.288 um) stand at row ends. The top's M7
@@ -238,31 +238,34 @@ the north and south ends, the SRAM current alone would drop several times
 the limit along straps about 790 um long.
 
 The block's static drop is measured from the strap pins, with the
-workload's power and the SRAMs at 8 mW for each 256x256 and 5 mW for each
-2048x39. The drops of the levels add, and the limit of 3% a rail is shared
-between them, so the top's own drop from its bumps to the block's straps must
-stay within what the block leaves. Sign-off states the drop as a share of
+workload's power, in which each 256x256 SRAM takes 8 mW and each 2048x39
+5 mW on top of the power of its own Liberty view. The drops of the levels
+add, and the limit of 3% a rail is shared between them, so the top's own
+drop from its bumps to the block's straps must stay within what the block
+leaves. Sign-off states the drop as a share of
 0.7 V, the supply of its power corner (TT):
 
 ===================================== ================ ====================
 figure                                value            run
 ===================================== ================ ====================
 limit, each rail                      3% (21 mV)
-block's drop from its strap pins, VDD 1.34% (9.4 mV)   R1
-block's drop from its strap pins, VSS 1.17% (8.2 mV)   R1
-left to the top, VDD                  1.66% (11.6 mV)  the rows above
-left to the top, VSS                  1.83% (12.8 mV)  the rows above
+block's drop from its strap pins, VDD 1.54% (10.8 mV)  R6
+block's drop from its strap pins, VSS 1.34% (9.4 mV)   R6
+left to the top, VDD                  1.46% (10.2 mV)  the rows above
+left to the top, VSS                  1.66% (11.6 mV)  the rows above
 ===================================== ================ ====================
 
-The worst point of VDD is a clock buffer behind lane 3's register clock gate
-(``clkbuf_4_3__f__017186_``, at (134.6, 585.1) um), and that of VSS a logic
-cell at (85.3, 646.4) um (R1). On release 1.1's layout, whose SRAM clocks had
-no gates, the drops were 2.42% and 2.21%, with their worst points at buffers
-of the SRAM clock branches. R1 takes 218.5 mW in the workload's throughput
-window, where release 1.1.1's layout took 286.3 mW (run record "Power
-baseline on release 1.1.1 in the throughput window"). The drop was not
-broken down further. The figure is an estimate, because the SRAM power is
-the specification's and not a measured one.
+In R6 the worst point of VDD is again a clock buffer behind lane 3's
+register clock gate, ``clkbuf_3_0__f__017186_`` at (124.7, 528.4) um, and
+that of VSS a leaf buffer of the ``clk`` tree, ``clkbuf_leaf_12_clk`` at
+(98.2, 116.6) um. On release 1.2's layout the drops were 1.34% and
+1.17% (run R4 of the run record "Release 1.2: power recovery, signed off"),
+and on release 1.1's, whose SRAM clocks had no gates, 2.42% and 2.21%, with
+their worst points at buffers of the SRAM clock branches. R6 takes 215.9 mW
+in the workload's throughput window, where release 1.2's layout took
+218.5 mW (R4). The drop was not broken down further. The figure is an
+estimate, because the SRAM power is the specification's and not a measured
+one.
 
 Clocks
 ------
