@@ -396,76 +396,103 @@ The SRAMs have a typical view only, which every corner uses with a 10%
 derate in place of the corner spread. The latest path of every port in the
 comparison starts or ends at a flop, never at an SRAM, so the table above
 does not rest on SRAM timing. These are scan flops, except for
-``m_axis_tvalid``, whose latest path starts at a reset synchronizer. The
-comparison does not record where the earliest paths end. Internal paths
-through the SRAMs do rest on SRAM timing. The block's drop figure rests on
-the SRAM power of the specification. These are estimates.
+``s_axis_tready`` and ``m_axis_tvalid``, whose latest paths start at the
+second stage of the port reset synchronizer. The comparison does not record
+where the earliest paths end. Internal paths through the SRAMs do rest on
+SRAM timing. The block's drop figure rests on the SRAM power of the
+specification. These are estimates.
 
-The models' minimum period of ``clk`` is 942.2 ps at SS, 734.4 ps at TT and
-634.4 ps at FF (run H2). At SS it is the 952 ps period less the worst setup
-slack of the same session (+9.8 ps), so it keeps the block's 30 ps setup
-uncertainty. Its path runs from ``in_stage[2]`` in the parser of lane 1 to
-address bit 3 of lane 1's store SRAM, through 26 cells, eight of them hold
-buffers, and its capture edge comes through that SRAM's clock gate. It
-therefore rests on the SRAM's setup time from the typical view. It is also
-the path of sign-off's worst setup slack at SS in run R1.
+The models' minimum period of ``clk`` is 910.5 ps at SS, 700.0 ps at TT and
+620.4 ps at FF (run H3). At SS it is the 952 ps period less the worst setup
+slack of the same session (+41.5 ps), so it keeps the block's 30 ps setup
+uncertainty. Its path runs from ``item_length[1]`` in the parser of lane 2
+to ``fifo_data[1][28]`` in lane 2's window, through 32 cells, two of them
+hold buffers, and it ends at a register. Unlike release 1.2's, whose path
+ended at an address pin of lane 1's store SRAM, it therefore does not rest
+on SRAM timing. Sign-off reads the same path at +50.9 ps (R6).
 
-The layout of run H2 is the one after the hold ECO, and it meets hold at every
+The layout of run H3 is the one after the hold ECO, and it meets hold at every
 corner. The hand-off sessions time it with the source constraints, one corner
 at a time, on the router's own extraction, and sign-off timed the same
-layout (run R1):
+layout (run R6):
 
 =============================== ========= =========
-slack                           run H2    run R1
+slack                           run H3    run R6
 =============================== ========= =========
-setup at SS, ``func``           +1.2 ps   +20.0 ps
-setup at TT, ``func``           +163.5 ps +158.7 ps
-setup at FF, ``func``           +234.0 ps +229.3 ps
-setup at SS, ``shift``          +5.33 ns  +5.31 ns
-hold at SS, both modes          +21.4 ps  +26.3 ps
-hold at TT, both modes          +10.4 ps  +14.6 ps
-hold at FF, both modes          +5.6 ps   +9.7 ps
+setup at SS, ``func``           +37.2 ps  +38.5 ps
+setup at TT, ``func``           +173.1 ps +171.4 ps
+setup at FF, ``func``           +246.5 ps +245.3 ps
+setup at SS, ``shift``          +5.18 ns  +5.17 ns
+setup at TT, ``shift``          +5.30 ns  +5.26 ns
+setup at FF, ``shift``          +5.36 ns  +5.31 ns
+hold at SS, both modes          +18.3 ps  +17.8 ps
+hold at TT, both modes          +11.5 ps  +11.3 ps
+hold at FF, both modes          +8.1 ps   +4.8 ps
 =============================== ========= =========
 
-The figures of R1 are the worst slack items of its timing check for each
+The figures of R6 are the worst slack items of its slack check for each
 mode and corner (setup, recovery and output setup for the setup rows, hold
-and output hold for the others). The two runs differ most at SS. There the
-worst setup path of H2 starts at ``m_axis_tready`` and ends at
-``head_pixel[27]`` in the transform's output stage, through nine hold
-buffers, at +1.2 ps. It is the worst only with the input drivers of the
-source constraints (``BUFx4_ASAP7_75t_L`` on every input), which the model
-session leaves out, and without them it has +21.6 ps. Sign-off's slack
-listing reads the same path at +21.7 ps with the same driver. Of the 20.5 ps
-between the two, sign-off's reference pin for the port delay
-(``u_transform.image[6]``) takes off 1.6 ps, its extraction, which slows the
-clock trunk to the capture register, adds 12.8 ps, and the router's timer,
-which takes two inputs of one AO33x2 on one net as switching together,
-accounts for 9.4 ps, leaving -0.1 ps (run record "The m_axis_tready path in
-the hand-off sessions and in sign-off"). None of it lies at the port, and the
-top drives the port with its own cell and wire, so the budget can use the
-hand-off figure without the driver, a margin of +21.6 ps at SS after the
-380 ps, and pay the top's driver and wire out of it.
-
-Without the input drivers the SRAM address path above is the worst, at
-+9.8 ps against sign-off's +20.0 ps. On release 1.0's layout the router's
+and output hold for the others). In ``func`` the worst setup path of both
+runs starts at ``s_axis_tuser[5]`` and ends at the dispatcher's
+``words_needed``, through four hold buffers, two behind the pin and two in
+front of the register. It ends at bit 10 in H3 at SS and at bit 7 in the
+other five readings. The hand-off session at SS reads bit 7 at +38.1 ps,
+against sign-off's +38.5 ps, and bit 10 at +37.2 ps, against +41.0 ps. The
+path is the worst only with the input drivers of the source constraints
+(``BUFx4_ASAP7_75t_L`` on every input) at SS. The model session there leaves
+them out, and its worst setup path is the minimum period path above, at
++41.5 ps against sign-off's +50.9 ps. On release 1.0's layout the router's
 extraction, which loads short nets more than sign-off's, accounted for the
 whole of such a gap (layout document, "Final reports against sign-off"), and
-on this layout it was not broken down either.
+on this layout it was not broken down. At TT and FF ``words_needed[7]`` stays
+the worst without the drivers too (+189.9 and +257.8 ps in the model
+sessions).
 
-At TT and FF the worst setup path runs from ``s_axis_tuser[0]`` to the
-dispatcher's ``words_needed[9]`` in both runs, and the hand-off sessions read
-it 4.8 and 4.7 ps higher than sign-off. Hold ends at ``block_depth[19][0]``
-in lane 1's parser, on the scan path from ``scan_in[2]``, at every corner in
-both runs, and the hand-off sessions read it 4.1 to 4.8 ps lower. In the
-model sessions, which drive the inputs ideally, that hold reads -3.6 ps at TT
-and -4.1 ps at FF, and the models carry it as the hold arc of ``scan_in[2]``,
-which the top times with its own driver and wire. The ``shift`` setup slack at
-SS of H2 ends at the scan input of ``queue[1][25]`` in the transform's output
-stage, which sign-off reads at +5.33 ns too. Sign-off's worst ``shift`` item
-at SS is the output setup of ``scan_out[3]``.
+In ``shift`` the worst setup item of both runs at every corner is the output
+setup of ``scan_out[5]``, from ``update_above[55]`` in lane 1's parser.
+Sign-off reads it 15 to 45 ps lower, which leaves more than 5.1 ns in either
+run.
+
+At SS the worst hold of both runs ends at the scan input of the dispatcher's
+``record[40]``, on the scan path from ``close_pad[1]``. At TT and FF the two
+runs name other paths. The hand-off sessions' worst hold is ``record[40]``
+again at TT (+11.5 ps, +11.6 ps in sign-off) and the scan path from
+``macro_data[273]`` to ``macro_data[278]`` in the line store at FF (+8.1 ps,
++7.5 ps in sign-off). Sign-off's is the scan path from ``fetched[31]`` to
+``fetched[37]`` in lane 0's parser at TT (+11.3 ps, +14.7 ps in the hand-off
+session) and, at FF, the data path from ``data_q[12]`` of the segment
+buffer's macro 1 to ``fifo_data[1][12]`` in lane 2's window (+4.8 ps,
++9.4 ps in the hand-off session). Note that the hand-off sessions read that
+path 4.5 ps above sign-off, where on release 1.2's layout they read the
+worst hold 4.1 to 4.8 ps below it. Both ends are registers inside the block,
+so the models do not carry it, but a flat timing of the top on the hand-off
+SPEF reads this hold with the same optimism. In the model sessions, which
+drive the inputs ideally, the worst hold is the scan path from
+``scan_in[5]`` to ``tran_b[24]`` in lane 1's parser at SS and TT (+3.7 and
++0.7 ps) and the path from ``s_axis_tuser[4]`` to the dispatcher's
+``packet_length[4]`` at FF (+0.4 ps). The models carry these as the hold
+arcs of the two ports, which the top times with its own driver and wire.
+
+On release 1.2's layout the worst setup path at SS of the hand-off sessions
+started at ``m_axis_tready``, and its gap to sign-off (20.5 ps) was broken
+down in the run record "The m_axis_tready path in the hand-off sessions and
+in sign-off". On this layout the port's worst setup path ends at
+``queue_count[3]`` in the transform's output stage, through nine cells and
+no hold buffer, at +123.0 ps in the hand-off session at SS with the source
+driver and +125.8 ps in sign-off. ``make tready-gap`` splits the 2.8 ps the
+same way: sign-off's reference pin for the port delay
+(``g_lane[1].u_lane.u_parser.item_done[3]``) adds 0.4 ps, its extraction
+1.6 ps and the timer setting that takes the inputs of one gate one by one
+0.8 ps, leaving 0.0 ps. The driver costs 27.8 ps on this path. None of the
+gap lies at the port, and the top drives the port with its own cell and
+wire, so the budget can use the hand-off figure without drivers, a margin
+of +153.4 ps at SS after the 380 ps (on the model constraints), and pay the
+top's driver and wire out of it.
 
 Not run: a timing model of the ``shift`` mode and the delay of the ring
-links at the top.
+links at the top. R6 left out DRC, LVS, the gate-level simulation, coverage,
+mutants and the other checks listed below, so this page gives no figure of
+them for release 1.3's layout.
 
 Runs
 ----
