@@ -497,31 +497,55 @@ them for release 1.3's layout.
 Runs
 ----
 
-H2 is ``make handoff`` at commit bf61b69, on release 1.2's layout with the
-SRAM clock gates and the hold ECO without padding (``6_eco.odb`` and
+H3 is ``make views`` on release 1.3's layout, with the scan chains stitched
+by clock gate and the ECO kept to the platform's buffers (``6_eco.odb`` and
 ``final.def``, whose sha256 is
-6e7225155c4f18b6027d9ac0182b64b73fffaa0b7b04bf505769c5c4547decba). The
-RTL, constraint, layout and hand-off files of that commit equal those of
-commit 114f691, and the views in ``views/`` are those of H2. The model table
-and the insertion delays are H2's ``model_check.txt``, the mean arrivals,
-port figures and ``scan_en`` windows its clocks and ports files, the abstract
-check its ``views_check.txt``, the chains its ``scan_chains.txt``, the pin
-table and the strap extents its LEF, and the H2 column of the slack table
-the timing summaries of its read-back sessions with the source constraints.
-The minimum period path, the ends of the ``clk`` insertion range and the
-worst paths named under the slack table were traced in timing sessions of
-our own on H2's database and SPEF, with its model constraints and with the
-``func`` constraints at SS, TT and FF, which ``make handoff`` does not run.
-These sessions read the same worst slacks as H2's own.
+b4b0f282b6478182d22d112c0820a63c7cdb6626ce27e44aaff08ddb64e61aa0). It ran
+in the project folder between commits 67ed22f and 3ca7904, whose RTL,
+constraint, layout and hand-off files are the same, and the views in
+``views/`` are those of H3. The model table and the insertion
+delays are H3's ``model_check.txt``, the mean arrivals, port figures and
+``scan_en`` windows its clocks and ports files, the abstract check its
+``views_check.txt``, the chains its ``scan_chains.txt``, the pin table and
+the strap extents its LEF, and the H3 column of the slack table the timing
+summaries of its read-back sessions with the source constraints. The
+failing model check was run on a copy of H3's SS model. The minimum period
+path, the ends of the ``clk`` insertion range, the SRAM clock arrivals, the
+latest port paths and the worst paths named under the slack table were
+traced in timing sessions of our own on H3's database and SPEF, with its
+model constraints and with the ``func`` and ``shift`` constraints at SS, TT
+and FF, which ``make handoff`` does not run. These sessions read the same
+worst slacks as H3's own. The ``m_axis_tready`` breakdown is ``make
+tready-gap`` with the flow files of commit 3ca7904 on H3's database, H3's SS
+SPEF and R6's folder (about 17 s on 4 threads), which ended with ``gap from
+the hand-off session to sign-off +2.8 ps, of which -0.0 ps is left after the
+last step``.
 
-R1 is ``make signoff SIGNOFF_FLAGS=--record`` in the project folder at
-commit bf61b69, not on a clean checkout. Its sign-off report ends in the
-verdict PASS with 29 checks passed and frozen, antenna, levels, faults and
-record not applicable, and it names ``final.def`` with the same sha256 as
-H2. The slacks are the items of its slack check and the block's drop those of
-its IR check, and the path of ``m_axis_tready`` at SS is taken from its
-timing folder. No sign-off run of this layout on a clean checkout had been
-made when these tables were regenerated. Release 1.1's figures, quoted under
-Power for comparison, are from ``make signoff SIGNOFF_FLAGS=--release`` on a
-clean checkout of commit b28c9ca, in the run record "State word release:
-placement and route", section Sign-off.
+R6 is this sign-off run, in the project folder at commit eab4280, whose
+files differ from those of 3ca7904 only in two pictures, not on a clean
+checkout:
+
+::
+
+    signoff run signoff/idc.toml --record --only bench,placement,size,routing,\
+    power,ir,slack,electrical,clocks,exceptions,constrained,sdc,corners,\
+    parasitics,structure,macros,grid,goals -j 8 --out build/signoff/record
+
+Its sign-off report ends in the verdict PARTIAL, with the 18 checks that it
+was given passed and record not applicable, and it names ``final.def`` with
+the same sha256 as H3. It did not run lock, design, coverage, mutants,
+gatesim, equiv, rtl, crossings, frozen, antenna, drc, lvs, rebuilt, levels
+and faults. Without the rebuilt check nothing in R6 compares the committed
+views with the layout, so they were compared with H3's files byte for byte,
+and they are identical. The slacks are the items of its slack check,
+the block's drop those of its IR check, the power its power check, and the
+sign-off readings of named paths are taken from the facts files of its
+timing folder. No other sign-off run of this layout is used here.
+
+Release 1.2's figures, quoted for comparison, are from H2 (``make handoff``
+at commit bf61b69 on release 1.2's layout) and from sign-off's recording run
+R4 of the run record "Release 1.2: power recovery, signed off", which
+earlier versions of these notes called R1. Release 1.1's figures, quoted
+under Power for comparison, are from ``make signoff SIGNOFF_FLAGS=--release``
+on a clean checkout of commit b28c9ca, in the run record "State word
+release: placement and route", section Sign-off.
