@@ -50,8 +50,9 @@ session. These are the exceptions between ``clk`` and ``ring_clk``, which
 apply only inside the block, and the setup false path to ``scan_out`` (see
 Scan). ASAP7 has one set of extraction rules, so every corner is extracted
 with the same rules. Each session extracts anew, and the three SPEF files of
-run H3 differ from each other in 273 to 307 of their 5.09 million lines, all of
-them capacitance and resistance entries, but in no net's total capacitance.
+run H3 differ from each other in 273 to 307 of their 5.09 million lines, all
+of them capacitance and resistance entries, but in no net's total
+capacitance.
 
 The constraints in ``flow/constraints`` count the port budgets from the mean
 clock arrival at the registers through a Tcl script of the sign-off
@@ -221,8 +222,9 @@ wire and clock skew between the two blocks' ``ring_clk`` pins may take up to
 next block's inputs must hold 1.5 ps, so the next block's ``ring_clk`` may
 lag by up to 254 ps plus the link's shortest delay. The budgets are
 stricter, since they let a ring input change no earlier than the mean
-arrival (101 ps at FF), which leaves 154 ps plus the link's shortest delay. The link delays
-themselves are not timed here, since they depend on the top's routing.
+arrival (101 ps at FF), which leaves 154 ps plus the link's shortest delay.
+The link delays themselves are not timed here, since they depend on the
+top's routing.
 
 Power
 -----
@@ -293,8 +295,8 @@ ring_clk FF     101.0                 98.6 to 103.1
 
 Each of the 30 SRAM clock pins is driven by a clock gate of its own (ICGx2)
 through one BUFx16f, and the clock tree balances each gated branch, macro
-included, against the registers. The SRAM clock pins therefore lie inside
-the registers' range. At SS the early end of the ``clk`` range is the clock
+included, against the registers, so the SRAM clock pins no longer set the
+late end of the range. At SS the early end of the ``clk`` range is the clock
 pin of the band store's macro 12 and the late end a register of the gather
 (``track_index[7]``), and the 30 SRAM clock pins arrive at 368.1 to 438.4 ps
 (run H3). In release 1.2 the late end was the clock pin of the line store's
@@ -437,9 +439,9 @@ runs starts at ``s_axis_tuser[5]`` and ends at the dispatcher's
 ``words_needed``, through four hold buffers, two behind the pin and two in
 front of the register. It ends at bit 10 in H3 at SS and at bit 7 in the
 other five readings. The hand-off session at SS reads bit 7 at +38.1 ps,
-against sign-off's +38.5 ps, and bit 10 at +37.2 ps, against +41.0 ps. The
-path is the worst only with the input drivers of the source constraints
-(``BUFx4_ASAP7_75t_L`` on every input) at SS. The model session there leaves
+against sign-off's +38.5 ps, and bit 10 at +37.2 ps, against +41.0 ps. At
+SS the path is the worst only with the input drivers of the source
+constraints (``BUFx4_ASAP7_75t_L`` on every input). The model session leaves
 them out, and its worst setup path is the minimum period path above, at
 +41.5 ps against sign-off's +50.9 ps. On release 1.0's layout the router's
 extraction, which loads short nets more than sign-off's, accounted for the
@@ -503,8 +505,8 @@ by clock gate and the ECO kept to the platform's buffers (``6_eco.odb`` and
 b4b0f282b6478182d22d112c0820a63c7cdb6626ce27e44aaff08ddb64e61aa0). It ran
 in the project folder between commits 67ed22f and 3ca7904, whose RTL,
 constraint, layout and hand-off files are the same, and the views in
-``views/`` are those of H3. The model table and the insertion
-delays are H3's ``model_check.txt``, the mean arrivals, port figures and
+``views/`` are those of H3. The model table and the insertion delays are
+H3's ``model_check.txt``, the mean arrivals, port figures and
 ``scan_en`` windows its clocks and ports files, the abstract check its
 ``views_check.txt``, the chains its ``scan_chains.txt``, the pin table and
 the strap extents its LEF, and the H3 column of the slack table the timing
@@ -513,8 +515,8 @@ failing model check was run on a copy of H3's SS model. The minimum period
 path, the ends of the ``clk`` insertion range, the SRAM clock arrivals, the
 latest port paths and the worst paths named under the slack table were
 traced in timing sessions of our own on H3's database and SPEF, with its
-model constraints and with the ``func`` and ``shift`` constraints at SS, TT
-and FF, which ``make handoff`` does not run. These sessions read the same
+model constraints and the ``func`` constraints at SS, TT and FF and with the
+``shift`` constraints at SS, which ``make handoff`` does not run. These sessions read the same
 worst slacks as H3's own. The ``m_axis_tready`` breakdown is ``make
 tready-gap`` with the flow files of commit 3ca7904 on H3's database, H3's SS
 SPEF and R6's folder (about 17 s on 4 threads), which ended with ``gap from
