@@ -166,7 +166,13 @@ earlier: down to -50.2 ps at SS and -18.2 ps at FF (band store 12 and 4),
 and the check fails there for two macros at SS. The tree was balanced on
 the estimate of the long gate-to-macro clock wires, which the extraction
 reads faster. An early macro eases hold at its inputs and costs setup, and
-setup at SS on the paths into those macros was not traced.
+setup at SS on the paths into those macros was not traced. On F4's tree the
+four reset synchronizer flops on ``clk`` sit 13 levels deep, as in release
+1.2, and the deepest branch has 14 levels, to lane 0's store behind its gate.
+Trial T3 of release 1.2 had been recorded with a 14-level branch to the
+output reset synchronizer, but that count took in the ``clk`` port's line of
+the path report, and the branch had 13 buffers as in release 1.2 (record
+"SRAM clock arrival against the writing registers").
 
 Setup at SS
 -----------
