@@ -54,6 +54,9 @@ area_recovery M4    ECO (flow)         +7.8      0          +5.2     0 edges    
 area_recovery F1    sign-off, partial  +26.9     0          -3.7     0 edges       0     183,713
 area_recovery F3    sign-off, partial  +21.1     0          +3.2     0 edges       0     183,713
 release_1_3 R6      sign-off, record   +38.5     0          +4.8     0 edges       0     183,713
+release_1_3 first   sign-off, stopped  n/a       n/a        n/a      n/a           n/a   183,713
+release_1_3 R7      sign-off           +38.5     0          +4.8     0 edges       0     183,713
+release_1_3 draws   release, deck      n/a       n/a        n/a      0 edges       0     183,713
 =================== ================== ========= ========== ======== ============= ===== =================
 
 Records:
@@ -158,5 +161,7 @@ Records:
   stores' pin columns, sign-off's hold and slew findings on F1 and F3, and
   release 1.3's hold buffers by stage and class. The WNS and hold columns of
   M4 are the flow's final report, those of F1 and F3 sign-off's partial runs.
-- ``release_1_3.rst``: release 1.3's recording run (R6), its clean
-  checkout runs (R7 and R8), the deck draws and the CI trial.
+- ``release_1_3.rst``: release 1.3's recording run (R6), the first clean
+  checkout runs, stopped by the machine's memory and by its shutdown with no
+  verdict, the clean checkout runs R7 and R8, the deck draws and the CI
+  trial.
