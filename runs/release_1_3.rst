@@ -113,9 +113,35 @@ bench's twelve runs with every watch, and ``FIGURE state_word_cycles 4``.
 R8: the release bars
 ~~~~~~~~~~~~~~~~~~~~
 
-R8, ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_DIR=build/signoff/release``
-in R7's checkout, started at 07:56 once R7 had ended; its verdict is not in
-this commit.
+After R7, in the same checkout and on its build, we ran
+
+::
+
+    /usr/bin/time -v make signoff SIGNOFF_FLAGS=--release SIGNOFF_DIR=build/signoff/release
+
+from 07:56:06 to 09:19:52 (wall 1:23:46, peak resident memory 16.2 GB, exit
+0), with the CI trial beside it until 08:17. Synthesis, the layout and the
+views were up to date, so the run was sign-off with the release bars and our
+own checks. Sign-off ended in
+
+::
+
+    PASS  rebuilt      10 of 10 items passed, 3 s
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  drc          3 of 3 items passed, 3885 s
+    PASS  rtl          7 of 7 items passed, 4931 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... cell_area_um2=13607 ... power_mw=215.89 period_ns=0.952 setup_slack_ns=0.038516 hold_slack_ns=0.004846 ...
+    SIGNOFF PASS idc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the report's ``release`` true and ``cell_area_um2`` 13,607.27. Every
+figure equals R7's. ``signoff/pending`` holds the two rows of the bench's
+findings (``tready_draws`` and ``ring_receive_race``), which name no
+check that failed; the release bars passed with them. The floorplan and
+target checks ran again and passed (27 passed, 0 failed each); the scan
+shift, the XPROP check and our bench found their inputs unchanged since R7
+and did not run again, so R8's pass of them stands on R7's runs.
 
 Deck draws
 ----------

@@ -56,6 +56,7 @@ area_recovery F3    sign-off, partial  +21.1     0          +3.2     0 edges    
 release_1_3 R6      sign-off, record   +38.5     0          +4.8     0 edges       0     183,713
 release_1_3 first   sign-off, stopped  n/a       n/a        n/a      n/a           n/a   183,713
 release_1_3 R7      sign-off           +38.5     0          +4.8     0 edges       0     183,713
+release_1_3 R8      release bars       +38.5     0          +4.8     0 edges       0     183,713
 release_1_3 draws   release, deck      n/a       n/a        n/a      0 edges       0     183,713
 =================== ================== ========= ========== ======== ============= ===== =================
 

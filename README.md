@@ -27,7 +27,9 @@ register gates are back. The layout holds 2,245 hold buffers against 32,556,
 13,607.3 um2 against 15,986.6, within the specification's goal of at most
 14,500 um2. `make signoff` on a clean checkout of it printed `SIGNOFF PASS
 idc: 30 passed; not applicable: frozen, antenna, levels, faults` (run R7,
-record "Sign-off of release 1.3"). Release 1.2 (commit a15462f), release
+record "Sign-off of release 1.3"), and with the release bars (`--release`)
+on the same checkout it printed the same, with the report's `release` true
+(run R8). Release 1.2 (commit a15462f), release
 1.1.1 (commit 6dabe20) and release 1.0 (commit de1fc5f) still build from
 their own commits.
 
@@ -256,8 +258,9 @@ grows the ECO's margins to 8 and 12 ps to cover sign-off's reading of hold.
 Its standard-cell area is 13,607.3 um2 against 15,986.6 in release 1.2, with
 2,245 hold buffers against 32,556. `make signoff` on a clean checkout of it
 printed `SIGNOFF PASS idc: 30 passed; not applicable: frozen, antenna,
-levels, faults` (run R7, record `runs/release_1_3.rst`); the release bars
-(R8) were still running at this commit.
+levels, faults` (run R7, record `runs/release_1_3.rst`), and `make signoff
+SIGNOFF_FLAGS=--release` on the same checkout printed the same verdict with
+the report's `release` true (run R8).
 
 Release 1.2 is commit a15462f. It gates each SRAM macro's clock with its
 access enable through a clock gate in the SRAM wrapper, takes sign-off's
