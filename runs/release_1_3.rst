@@ -200,8 +200,10 @@ CI trial
 
 ``.ci/run`` on a clean clone of commit 97ad060, with an empty ``HOME`` and a
 build folder of its own, from 07:56 to 08:17, beside the start of R8:
-``14 passed, 0 failed`` in 20:48 wall, peak resident memory 3.2 GB. The
-commits after it change only documents.
+``14 passed, 0 failed`` in 20:48 wall, peak resident memory 3.2 GB. Again
+on a clean clone of commit 47ff0f2, which adds R8's record, alone from
+09:24 to 09:40: ``14 passed, 0 failed`` in 15:44 wall, 3.2 GB. The commits
+after 97ad060 change only documents.
 
 Not run
 -------
