@@ -29,7 +29,9 @@ module idc_transform_column (
   logic               flush_1;
 
   assign near_high  = first ? high : high_previous;
-  assign upper_even = top ? even_1 : even_3;
+  // e(n-3) for x(2n-3), with e(-1) = e(1) at the top. In a level of one row pair the top pass
+  // A(2) is also the far flush, and e(-1) = e(1) = e(N) = e(N-1) is e(0) there.
+  assign upper_even = top ? (flush_far ? even_2 : even_1) : even_3;
   assign lower_even = flush_far ? even_2 : even_1;
 
   always_ff @(posedge clk) begin

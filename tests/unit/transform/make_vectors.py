@@ -96,6 +96,12 @@ def cases(name):
         yield direct_case(136, 24, 10, True, True, 8, disturb=2000)
         yield coded_case(200, 40, 12, False, False, 9)
         yield coded_case(136, 33, 12, True, False, 10, bitplane_stop=6)
+    elif name == 'onestrip':
+        # images closed after their first strip (one row pair at level 3) and after their second
+        for width in (24, 48, 136, 300, 1001, 2048):
+            yield direct_case(width, 8, 12, False, False, width + 8)
+        yield direct_case(300, 8, 8, True, True, 301)
+        yield direct_case(200, 16, 12, False, False, 216)
     elif name == 'throughput':
         yield direct_case(2048, 128, 12, False, False, 11)
         yield direct_case(2048, 64, 12, False, False, 12)

@@ -19,7 +19,7 @@ mkdir -p "$out/snapshot"
 git archive HEAD model | tar -x -C "$out/snapshot"
 export IDC_MODEL_PATH="$out/snapshot/model"
 
-sets=${*:-smoke small medium wide clamp back}
+sets=${*:-smoke small medium wide clamp back onestrip}
 status=0
 for set in $sets; do
   python3 tests/unit/transform/make_vectors.py "$set" "$out/$set.hex"
