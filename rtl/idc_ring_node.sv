@@ -98,8 +98,10 @@ module idc_ring_node (
     endcase
   end
 
-  assign ring_in_ready  = (state == RECEIVE);
-  assign ring_out_valid = (state == SEND);
+  // The handshake outputs are ANDed with the node's own reset, so that they are low from the
+  // assertion of ring_rst_n on and open on the edge at which the node leaves reset.
+  assign ring_in_ready  = (state == RECEIVE) && ring_rst_n;
+  assign ring_out_valid = (state == SEND) && ring_rst_n;
   assign ring_out_first = (count == 3'd0);
 
   always_comb begin

@@ -41,7 +41,6 @@ module idc_top
   logic reset_n;
   logic ring_reset_n;
   logic port_reset_n;
-  logic ring_port_reset_n;
 
   idc_reset_sync u_reset_sync (
     .clk         (clk),
@@ -55,19 +54,16 @@ module idc_top
     .rst_sync_n  (ring_reset_n)
   );
 
-  // The handshake outputs are gated by synchronizers of their own, which release on the same
-  // edge as the ones above. Gating with reset_n put its fanout to the whole clk domain on the
-  // path to s_axis_tready.
+  // The clk handshake outputs are gated by a synchronizer of their own, since gating with
+  // reset_n put its fanout to the whole clk domain on the path to s_axis_tready. Its release can
+  // fall one edge before or after reset_n's when rst_n rises near a clock edge. Neither order
+  // lets a transfer through: the dispatcher holds s_axis_tready low in reset and raises it three
+  // cycles after reset at the soonest, and m_axis_tvalid is low in reset and until the first
+  // pixel. The ring node gates its own handshake outputs with ring_reset_n.
   idc_reset_sync u_port_reset_sync (
     .clk         (clk),
     .rst_async_n (rst_n),
     .rst_sync_n  (port_reset_n)
-  );
-
-  idc_reset_sync u_ring_port_reset_sync (
-    .clk         (ring_clk),
-    .rst_async_n (ring_rst_n),
-    .rst_sync_n  (ring_port_reset_n)
   );
 
   // chains are stitched in the layout
@@ -134,8 +130,6 @@ module idc_top
   logic [31:0] access_data;
   logic        clk_running;
   logic        clk_reset_noted;
-  logic        ring_input_ready;
-  logic        ring_output_valid;
 
   // ------------------------------------------------------------------
   // Front end
@@ -311,8 +305,8 @@ module idc_top
     .ring_in_valid       (ring_in_valid),
     .ring_in_first       (ring_in_first),
     .ring_in_data        (ring_in_data),
-    .ring_in_ready       (ring_input_ready),
-    .ring_out_valid      (ring_output_valid),
+    .ring_in_ready       (ring_in_ready),
+    .ring_out_valid      (ring_out_valid),
     .ring_out_first      (ring_out_first),
     .ring_out_data       (ring_out_data),
     .ring_out_ready      (ring_out_ready),
@@ -328,7 +322,5 @@ module idc_top
     .clk_reset_noted     (clk_reset_noted)
   );
 
-  assign ring_in_ready = ring_input_ready && ring_port_reset_n;
-  assign ring_out_valid = ring_output_valid && ring_port_reset_n;
 
 endmodule

@@ -77,9 +77,7 @@ module tb_ring;
   logic       dut_in_first;
   logic [7:0] dut_in_data;
   logic       dut_in_ready;
-  logic       dut_in_ready_raw;
   logic       dut_out_valid;
-  logic       dut_out_valid_raw;
   logic       dut_out_first;
   logic [7:0] dut_out_data;
   logic       dut_out_ready;
@@ -112,18 +110,14 @@ module tb_ring;
   assign dut_in_data  = direct ? host_data : m0_out_data;
   assign m0_out_ready = !direct && dut_in_ready;
 
-  // idc_top gates these two with the synchronized ring reset
-  assign dut_in_ready  = dut_in_ready_raw && ring_rst_n;
-  assign dut_out_valid = dut_out_valid_raw && ring_rst_n;
-
   idc_ring_node u_node (
     .ring_clk            (ring_clk),
     .ring_rst_n          (ring_rst_n),
     .ring_in_valid       (dut_in_valid),
     .ring_in_first       (dut_in_first),
     .ring_in_data        (dut_in_data),
-    .ring_in_ready       (dut_in_ready_raw),
-    .ring_out_valid      (dut_out_valid_raw),
+    .ring_in_ready       (dut_in_ready),
+    .ring_out_valid      (dut_out_valid),
     .ring_out_first      (dut_out_first),
     .ring_out_data       (dut_out_data),
     .ring_out_ready      (dut_out_ready),
@@ -611,6 +605,25 @@ module tb_ring;
     expect_frame(2'd2, 6'd0, 8'h18, 32'(error_count), "ERRORS right after ring_rst_n");
     expect_silence(40, "snapshot cut by ring_rst_n");
     check_counters("after ring_rst_n during the handshake");
+
+    // ring_rst_n released next to an edge, with the synchronizer's first stage resolving one
+    // edge late, while model 0 offers a frame from the release on
+    ring_rst_pin_n = 1'b0;
+    wait_ring(3);
+    send_frame(2'd1, 6'd1, 8'h00, 32'h0);
+    wait_ring(12);
+    checks++;
+    if (!m0_out_valid) fail("model 0 is not offering its frame during ring_rst_n");
+    @(negedge ring_clk);
+    force u_ring_reset.stage1 = 1'b0;
+    ring_rst_pin_n = 1'b1;
+    @(posedge ring_clk);
+    #1000;
+    release u_ring_reset.stage1;
+    checks++;
+    if (dut_in_ready || ring_rst_n) fail("ring_in_ready or the node's reset released with the first stage held");
+    expect_frame(2'd2, 6'd0, 8'h00, 32'h4944_4301, "ID after a late release of ring_rst_n");
+    expect_silence(40, "late release of ring_rst_n");
 
     // the two resets overlapping
     rst_pin_n = 1'b0;
