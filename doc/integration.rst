@@ -329,9 +329,8 @@ reset alone    at the ports                             inside
 ============== ======================================== ===========================================
 
 After ``rst_n`` the compressed stream must resume at the first segment of an
-image. ``m_axis_tuser``, ``m_axis_tlast`` and ``m_axis_tkeep`` are not reset
-and are unknown in simulation until the first beat, so the top must qualify
-them with ``m_axis_tvalid``. A ring reset of one block stops the daisy chain
+image. ``m_axis_tuser``, ``m_axis_tlast`` and ``m_axis_tkeep`` are low from
+reset until the first beat. A ring reset of one block stops the daisy chain
 at that node, so frames for the nodes behind it wait or are dropped. The
 top should therefore reset the four ring nodes together.
 

@@ -47,8 +47,13 @@ port                dir   width meaning
 ``scan_out``        out   16    scan chain outputs
 =================== ===== ===== =====================================================
 
+The crossings work at any ratio of the ``clk`` and ``ring_clk`` frequencies.
+
 Both streams follow the AXI4-Stream rules: a beat moves in a cycle where
-valid and ready are both 1, and a source holds its beat until then.
+valid and ready are both 1, and a source holds its beat until then. The ring
+ports follow the same rule on ``ring_clk``: a byte moves in a cycle where
+valid and ready are both 1, and the sender holds it, with ``first`` and
+``data``, until then.
 
 Compressed stream
 -----------------
@@ -128,9 +133,10 @@ open image's current strip, that strip becomes its last with no padding rows,
 and the image is sent with them. This counts once as BAD_HEADER.
 
 The dispatcher books a lane's buffer space from ``s_axis_tuser``. A packet
-that runs longer than its TUSER keeps only the bytes that fit the space that
-was booked for it, and the rest are dropped, so the segment decodes as a
-truncated one. Stalling the stream instead could deadlock it.
+that runs longer than its TUSER keeps its bytes up to the free space of its
+lane's buffer when it was let in, which is at least the
+ceil(min(TUSER, 4,096) / 4) words booked for it, and the rest are dropped, so
+the segment decodes as a truncated one. Stalling the stream instead could deadlock it.
 
 SegmentCount is not checked.
 
@@ -228,7 +234,8 @@ it took at its start, and the reset value of CONTROL applies from the next
 image.
 
 Each end of a crossing sees the other end's reset state, so a handshake that
-a reset cuts short starts again cleanly and never counts a false event.
+a reset cuts short starts again cleanly and never counts a false event. A
+COMMAND write that a reset cuts short has cleared once or not at all.
 
 Where requests meet
 -------------------
@@ -236,7 +243,7 @@ Where requests meet
 ================================================== =================================================================
 case                                               outcome
 ================================================== =================================================================
-several lanes can take a segment                   the enabled lane with the lowest index takes it
+several lanes can take a segment                   the enabled lanes take packets in turn, and a packet waits for the lane whose turn it is
 a lane's buffer read and the dispatcher's write    the lanes' reads go first, the write waits
 on one segment buffer macro
 two finished lanes both have a block whose strip   the gather serves the lane whose segment is older

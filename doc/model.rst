@@ -4,7 +4,9 @@ Reference model
 The reference model in ``model/idc_model`` is plain Python 3 with NumPy. It
 decodes a packet stream the way the block must, and it has an encoder of its
 own that codes synthetic images, so the testbench and the unit benches can
-make their vectors at build time. Both follow the CCSDS 122.0-B-2 Image Data
+make their vectors at build time. The samples of a stream with a G or H flag
+set and no coefficient following it, which no encoder writes, are free, and
+the block's can differ from the model's. Both follow the CCSDS 122.0-B-2 Image Data
 Compression standard with the stream profile and error rules of the
 specification.
 

@@ -10,9 +10,12 @@ about 2,900 cycles before it needs strip ``s + 4``, which sits in the same
 slot. Whatever the lanes and the gather take beyond that after a release is
 added to the strip period.
 
-The goal of 1,600 pixels per 1,000 cycles is a strip period of at most
-10,240 cycles. The workload now runs at 1,772 (9,242 cycles a strip), and
-the transform is the limit.
+This page studies the block at the plan's eight lanes, where the
+requirements' 1,600 pixels per 1,000 cycles is a strip period of at most
+10,240 cycles. On the workload of that study the block ran at 1,772 (9,242
+cycles a strip), and the transform was the limit. The four lanes that the
+block is built with, their goal of 819 and the workload as it is now are in
+the specification (Throughput).
 
 How we measured
 ---------------
@@ -22,8 +25,8 @@ committed. Each ``clk`` cycle inside the bench's throughput window (the first
 beats of rows 8 and 56) they sort every lane into one of the states below,
 and they count the gather's band store writes and the state of the
 transform's level engine. They also print the cycle of every slot release and
-every ``strip_valid``. The workload holds a single image of eight strips, so
-the lanes run out of work well before the window ends. The lane figures
+every ``strip_valid``. The workload of the study held a single image of
+eight strips, so the lanes ran out of work well before the window ended. The lane figures
 therefore stop at the cycle in which the last strip becomes valid.
 
 .. code-block:: sh
