@@ -3,7 +3,7 @@ Scan and clock gating
 
 The idc block has full scan in 16 chains, 11 clock gates in front of
 registers and one in front of each of the 30 SRAM macros. Every flop but the
-eight of the four reset synchronizers is a scan flop, and every register
+six of the three reset synchronizers is a scan flop, and every register
 gate is held open by ``scan_en``, so a shift clocks every scan flop. This page
 describes the scan and clock gating as they were built on the placed layout,
 and the three checks that we run on them beside sign-off.

@@ -221,7 +221,7 @@ Scan chains
 
 After the floorplan every DFFHQN flop is replaced by the SDFH flop of the same
 drive, which also has only a QN output, so every functional net stays as it
-is and each chain inverts at every stage. The four reset synchronizers use
+is and each chain inverts at every stage. The three reset synchronizers use
 asynchronous flops, which have no scan twin, and stay off the chains.
 
 After a first global placement the ``clk`` flops are grouped by the clock

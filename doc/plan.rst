@@ -265,10 +265,16 @@ Each port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer of its own domain. Every other flop has a synchronous reset or
 none, because no ASAP7 scan flop has an asynchronous reset. The four handshake
-outputs are ANDed with a synchronized reset of their own, released on the
-same edge as the units' reset, so they fall with
-the asynchronous assertion and no port takes or offers a transfer while the
-logic behind it is in reset.
+outputs are ANDed with a synchronized reset, so they fall with the
+asynchronous assertion and no port takes or offers a transfer while the logic
+behind it is in reset. The ring node gates ``ring_in_ready`` and
+``ring_out_valid`` with its own reset, so they open on the edge at which the
+node leaves reset. ``s_axis_tready`` and ``m_axis_tvalid`` are gated by a
+second ``clk`` synchronizer, which keeps the reset's fanout off the path to
+``s_axis_tready``. Its first stage and the units' can resolve the release one
+edge apart, which is harmless in either order: the dispatcher holds its ready
+low in reset and raises it three cycles after the reset at the soonest, and
+``m_axis_tvalid`` stays low from reset until the first pixel.
 
 The ring node and CONTROL live on ``ring_clk``. Status and counters live on
 ``clk`` and are read by snapshot. Every crossing is a request and acknowledge

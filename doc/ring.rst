@@ -26,6 +26,9 @@ that arrives with no frame open is dropped, and a ``first`` byte in the
 middle of a frame throws the partial frame away and starts a new one. After
 the sixth byte the node stops taking bytes until the frame has left, so a
 seventh byte waits upstream and is dropped later as a byte without a frame.
+The node ANDs ``ring_in_ready`` and ``ring_out_valid`` with its own
+synchronized reset, so both are low while it is in reset and open on the
+edge at which it leaves reset.
 
 A complete frame is handled as follows:
 

@@ -63,7 +63,7 @@ to_ns = 291708
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-reason = "asynchronous reset pins, each released through two reset synchronizers of its own domain, one for the units and one for the handshake output gates"
+reason = "asynchronous reset pins, each released through a reset synchronizer of its own domain; rst_n has a second one for the clk handshake output gates"
 
 [[crossing]]
 scheme = "synchroniser"
