@@ -59,11 +59,14 @@ stage_report $layout/5_groute
 
 # Repair on global routes
 # The global route's wires show hold misses at the fast corner that the
-# placement estimate did not.
+# placement estimate did not. Hold is repaired ahead of setup, because with
+# ends still missing hold the setup repair undid its whole result in one
+# layout and left setup 38 ps short. Hold is repaired once more after it.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns $::env(CTS_REPAIR_TNS)
 source flow/hold_repair.tcl
+repair_hold_margins $::env(ROUTE_HOLD_MARGIN) $::env(ROUTE_SRAM_HOLD_MARGIN)
+repair_timing -setup -setup_margin 0 -repair_tns $::env(CTS_REPAIR_TNS)
 repair_hold_margins $::env(ROUTE_HOLD_MARGIN) $::env(ROUTE_SRAM_HOLD_MARGIN)
 detailed_placement
 file delete $congestion_report
