@@ -32,12 +32,19 @@ strip_valid       out   4                      slot holds a complete strip
 strip_record      out   4 x strip_t            record of that strip
 strip_release     in    1                      transform is done with ``release_slot``
 release_slot      in    2                      slot released
+busy              out   1                      a block is asked for or arriving, or a slot holds blocks
 ================= ===== ====================== ==========================================================
 
-Every output comes from a register. The band store sees a write one cycle
-after its beat arrives, and ``strip_valid`` rises two cycles after the last
-beat of the strip, so the last word is in the macro before the transform can
-read it.
+Every output except ``busy`` comes from a register. The band store sees a
+write one cycle after its beat arrives, and ``strip_valid`` rises two cycles
+after the last beat of the strip, so the last word is in the macro before the
+transform can read it.
+
+``busy`` is the OR of the transfer and queued-request flags and of every
+slot's block count. A slot therefore counts from its first block until its
+release, whether its strip is complete or still waits for blocks, and an open
+image whose next segment has not arrived yet keeps STATUS.BUSY high even when
+the lanes and the transform are idle.
 
 Slot rule
 ---------

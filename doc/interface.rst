@@ -162,22 +162,22 @@ decremented. Responses pass unchanged. The node drops bytes that do not
 follow a ``first`` byte, a frame that a new ``first`` byte cuts short, and
 bytes after the sixth.
 
-========= ================== ==== ======= =========================================================
-address   name               bits access  meaning
-========= ================== ==== ======= =========================================================
-0x00      ID                 31:0 RO      0x49444301
-0x04      CONTROL            0    RW      ENABLE, reset 1
-0x04      CONTROL            1    RW      ALIGN_MSB, reset 0
-0x04      CONTROL            25:16 RW     LANE_MASK, reset 0x3FF, lanes that may take segments (see below)
-0x08      STATUS             0    RO      BUSY, a segment or pixel is in the block
-0x08      STATUS             7:4  RO      sticky flags BAD_HEADER, UNSUPPORTED, LENGTH, OVERSIZE (bit 4 to 7)
-0x0C      IMAGES             31:0 RO      images started
-0x10      SEGMENTS           31:0 RO      packets accepted
-0x14      PIXELS             31:0 RO      pixels sent
-0x18      ERRORS             31:0 RO      segments flagged or discarded
-0x1C      COMMAND            0    WO      CLEAR, clears the counters, the sticky flags and MAX_SEGMENT_CYCLES
-0x20      MAX_SEGMENT_CYCLES 15:0 RO      longest segment decode in ``clk`` cycles since reset or CLEAR
-========= ================== ==== ======= =========================================================
+========= ================== ===== ======= =========================================================
+address   name               bits  access  meaning
+========= ================== ===== ======= =========================================================
+0x00      ID                 31:0  RO      0x49444301
+0x04      CONTROL            0     RW      ENABLE, reset 1
+0x04      CONTROL            1     RW      ALIGN_MSB, reset 0
+0x04      CONTROL            25:16 RW      LANE_MASK, reset 0x3FF, lanes that may take segments (see below)
+0x08      STATUS             0     RO      BUSY, a packet, segment, decoded block or pixel of an image is in the block, including the blocks of an open image that waits for its next segment; after an image's last pixel BUSY falls once the transform has also computed the padding rows that it drops.
+0x08      STATUS             7:4   RO      sticky flags BAD_HEADER, UNSUPPORTED, LENGTH, OVERSIZE (bit 4 to 7)
+0x0C      IMAGES             31:0  RO      images started
+0x10      SEGMENTS           31:0  RO      packets accepted
+0x14      PIXELS             31:0  RO      pixels sent
+0x18      ERRORS             31:0  RO      segments flagged or discarded
+0x1C      COMMAND            0     WO      CLEAR, clears the counters, the sticky flags and MAX_SEGMENT_CYCLES
+0x20      MAX_SEGMENT_CYCLES 15:0  RO      longest segment decode in ``clk`` cycles since reset or CLEAR
+========= ================== ===== ======= =========================================================
 
 Other bits read as zero. Counters wrap. Any other address, and a write to a
 read-only register, gives an error response.

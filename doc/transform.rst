@@ -138,6 +138,12 @@ the head of its queue apart from those of the image that fills it (see
 Output), so the last rows of one image and the first of the next can share
 the queue.
 
+An image stays open in the transform from its first strip until its final
+level 1 pass has ended, and ``busy`` is high all that time. The passes after
+the last pixel, which compute the padding rows that the packer drops, are
+therefore still counted. In a 2048 x 20 image, for example, four level 1
+passes follow the last pixel.
+
 We do not start levels 3 and 2 of the next image early. With one engine that
 would only reorder passes, since level 1 of the old image keeps the engine
 busy until its final pass. The bench saw the engine idle for three cycles at
@@ -313,5 +319,5 @@ m_axis_tvalid      out   1              beat valid (the top ANDs it with the res
 m_axis_tready      in    1              sink takes the beat
 ev_pixels          out   3              pixels in a beat that was taken, else 0
 ev_image_done      out   1              pulse with the last beat of an image
-busy               out   1              a strip is held or a pass is running
+busy               out   1              an image is open, a strip is valid, a pass runs, or a beat is queued or on the port
 ================== ===== ============== ==================================================

@@ -28,7 +28,9 @@ module idc_gather
   output logic [3:0]                       strip_valid,
   output strip_t [3:0]                     strip_record,
   input  logic                             strip_release,
-  input  logic [1:0]                       release_slot
+  input  logic [1:0]                       release_slot,
+
+  output logic                             busy
 );
 
   // the choice is a tournament of groups of four lanes, at most four groups
@@ -358,6 +360,10 @@ module idc_gather
       end
     end
   end
+
+  // A slot holds blocks from its first write until its release, complete or not, so the
+  // blocks of a strip that waits for its next segment count as work too.
+  assign busy = transfer || queued || (|written);
 
   // slots
   always_ff @(posedge gated_clk) begin

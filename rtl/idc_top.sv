@@ -82,6 +82,7 @@ module idc_top
   logic [LANES-1:0][15:0] cycles_last;
   logic                   dispatcher_busy;
   logic [LANES-1:0]       lane_busy;
+  logic                   gather_busy;
   logic                   transform_busy;
 
   // dispatcher to lanes and segment buffer
@@ -233,7 +234,8 @@ module idc_top
     .strip_valid   (strip_valid),
     .strip_record  (strip_record),
     .strip_release (strip_release),
-    .release_slot  (release_slot)
+    .release_slot  (release_slot),
+    .busy          (gather_busy)
   );
 
   // ------------------------------------------------------------------
@@ -283,7 +285,7 @@ module idc_top
     .ev_image_done       (ev_image_done),
     .ev_segment_done     (ev_segment_done),
     .cycles_last         (cycles_last),
-    .busy                (dispatcher_busy || (|lane_busy) || transform_busy),
+    .busy                (dispatcher_busy || (|lane_busy) || gather_busy || transform_busy),
     .cfg_enable          (cfg_enable),
     .cfg_lane_mask       (cfg_lane_mask),
     .cfg_align_msb       (cfg_align_msb),
