@@ -90,3 +90,20 @@ register-gating: $(SYNTH_NETLIST)
 	$(PYTHON) tests/gating/register_banks.py report --registers $(GATING_DIR)/registers.json \
 		--log $(GATING_DIR)/workload.log --first $(GATING_WINDOW_FIRST) --end $(GATING_WINDOW_END) \
 		| tee $(GATING_DIR)/report.txt
+
+# Top-level cases of our own bench, on the working tree's RTL or on the RTL of TOP_CASES_REV
+# (make top-cases TOP_CASES_REV=a4f98cf)
+TOP_CASES_REV =
+TOP_CASES_DIR = build/top$(if $(TOP_CASES_REV),-$(TOP_CASES_REV))
+TOP_CASES_RTL = $(if $(TOP_CASES_REV),$(addprefix $(TOP_CASES_DIR)/,$(RTL_FILES)),$(RTL_FILES))
+
+.PHONY: top-cases
+
+top-cases:
+	rm -rf $(TOP_CASES_DIR)
+	mkdir -p $(TOP_CASES_DIR)
+	$(if $(TOP_CASES_REV),git archive $(TOP_CASES_REV) rtl | tar -x -C $(TOP_CASES_DIR))
+	$(SIM_BUILD) --timescale 1ns/1ps --top-module tb_top --Mdir $(TOP_CASES_DIR)/obj -o tb_top \
+		$(wildcard tb/models/*.sv) $(TOP_CASES_RTL) tests/unit/top/tb_top.sv > $(TOP_CASES_DIR)/build.log 2>&1 \
+		|| { tail -20 $(TOP_CASES_DIR)/build.log; exit 1; }
+	sh tests/unit/top/run.sh $(TOP_CASES_DIR)
