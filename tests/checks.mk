@@ -107,3 +107,10 @@ top-cases:
 		$(wildcard tb/models/*.sv) $(TOP_CASES_RTL) tests/unit/top/tb_top.sv > $(TOP_CASES_DIR)/build.log 2>&1 \
 		|| { tail -20 $(TOP_CASES_DIR)/build.log; exit 1; }
 	sh tests/unit/top/run.sh $(TOP_CASES_DIR)
+
+# Unit benches of the transform and the ring node, and the top-level cases
+.PHONY: unit-benches
+
+unit-benches: top-cases
+	BUILD=build/unit/transform sh tests/unit/transform/run.sh
+	BUILD=build/unit/ring sh tests/unit/ring/run.sh
