@@ -945,6 +945,31 @@ be excluded if the coverage bar is ever raised:
 - The parser's third gaggle (``blocks > gaggle_stop + 16``), because a
   segment has at most 32 blocks.
 
+Unit benches and top-level cases
+--------------------------------
+
+Three cases reach no run of the testbench, so our own benches hold them, and
+``make unit-benches`` runs them in CI:
+
+- The transform unit bench (``tests/unit/transform``) runs its vector sets
+  from the model's forward transform. The set ``onestrip`` has images of one
+  strip, 24 to 2,048 pixels wide, as left by a segment that closes an open
+  image after its first strip, and one of two strips. At level 3 such an
+  image has one row pair.
+- The top-level cases (``tests/unit/top``, ``make top-cases``) drive
+  ``idc_top`` on its ports and force the reset synchronizers' first stages
+  to release one edge late. They read STATUS.BUSY while the first segment of
+  a 2,048-pixel-wide image waits in the band store, send an ID read at a late
+  release of ``ring_rst_n``, offer a stream at a release of ``rst_n`` with
+  either ``clk`` synchronizer late, and close a 300 x 24 image after its first
+  segment. The bench's own description lists each case.
+- The ring unit bench (``tests/unit/ring``) holds the node's synchronizer
+  back one edge while the previous node offers a frame from the release on.
+
+On commit a4f98cf the set ``onestrip`` failed (26,657 pixels), and so did
+``busy_gather``, ``ring_reset_late`` and ``closed_one_strip``, and the ring
+unit bench failed four checks. All pass on the RTL of release 1.4.
+
 What the bench leaves out
 -------------------------
 
