@@ -25,6 +25,14 @@ gds = [
   "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds",
 ]
 
+# Port-only cases of BUSY with a strip partly gathered and of an image closed after one strip.
+# Sign-off runs them for coverage and mutants alone, and not at a release.
+[[extra_bench]]
+top = "idc_extra_tb"
+files = ["tests/extra/idc_extra_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=busy_gather", "+case=closed_one_strip"]
+
 [[macro]]
 name = "fakeram7_256x256"
 
