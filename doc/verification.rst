@@ -966,6 +966,15 @@ Three cases reach no run of the testbench, so our own benches hold them, and
 - The ring unit bench (``tests/unit/ring``) holds the node's synchronizer
   back one edge while the previous node offers a frame from the release on.
 
+Two of the top-level cases, ``busy_gather`` and ``closed_one_strip``, also
+stand as a port-only bench of their own (``tests/extra/idc_extra_tb.sv``,
+with its vectors in ``tests/cases/extra_*.hex``), which sign-off runs beside
+the testbench for coverage and mutants (``[[extra_bench]]``), though not at
+a release. It catches mutant 11 of the draw, the BUSY term of the
+dispatcher, lanes and gather stuck at 0, which no run of the testbench
+reaches, because the testbench never reads STATUS while only those units
+hold work.
+
 On commit a4f98cf the set ``onestrip`` failed (26,657 pixels), and so did
 ``busy_gather``, ``ring_reset_late`` and ``closed_one_strip``, and the ring
 unit bench failed four checks. All pass on the RTL of release 1.4.
