@@ -58,6 +58,12 @@ release_1_3 first   sign-off, stopped  n/a       n/a        n/a      n/a        
 release_1_3 R7      sign-off           +38.5     0          +4.8     0 edges       0     183,713
 release_1_3 R8      release bars       +38.5     0          +4.8     0 edges       0     183,713
 release_1_3 draws   release, deck      n/a       n/a        n/a      0 edges       0     183,713
+release_1_4 L1      routed, flow       -13.2     -0.051     +4.0     0 edges       0     183,713
+release_1_4 L2      routed, flow       +16.1     0          +8.0     0 edges       0     183,713
+release_1_4 H4      hand-off, flow     +27.0     0          +8.0     0 edges       0     183,713
+release_1_4 R9      sign-off, failed   +38.9     0          +4.6     0 edges       0     183,713
+release_1_4 R11     sign-off, record   +38.9     0          +4.6     0 edges       0     183,713
+release_1_4 R12     sign-off           +38.9     0          +4.6     0 edges       0     183,713
 =================== ================== ========= ========== ======== ============= ===== =================
 
 Records:
@@ -166,3 +172,9 @@ Records:
   checkout runs, stopped by the machine's memory and by its shutdown with no
   verdict, the clean checkout runs R7 and R8, the deck draws and the CI
   trial.
+- ``release_1_4.rst``: release 1.4's layouts (L1 with the route stage of
+  release 1.3, which missed setup, L2 with hold repaired first on the global
+  routes, and H4, the release's layout), the first clean checkout run R9,
+  the recording run R11, the clean checkout run R12 and the CI trials. The
+  rows of L1, L2 and H4 are the flow's final report, those of R9, R11 and
+  R12 sign-off's.
