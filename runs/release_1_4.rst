@@ -201,6 +201,7 @@ commit    when                     result                       note
 b8c2d61   from 23:22, beside R9    14 passed, 1 failed          mutants, 25 of 30; wall
                                                                 time not kept
 82dbd12   00:39:19 to 00:52:13     15 passed, 0 failed          beside R11
+bf5648c   02:13:37 to 02:24:11     15 passed, 0 failed          alone on the machine
 ========= ======================== ============================ =========================
 
 The first trial's mutant check failed as R9's did, before the extra bench.
