@@ -175,7 +175,7 @@ address   name               bits  access  meaning
 0x04      CONTROL            0     RW      ENABLE, reset 1
 0x04      CONTROL            1     RW      ALIGN_MSB, reset 0
 0x04      CONTROL            25:16 RW      LANE_MASK, reset 0x3FF, lanes that may take segments (see below)
-0x08      STATUS             0     RO      BUSY, a packet, segment, decoded block or pixel of an image is in the block, including the blocks of an open image that waits for its next segment; after an image's last pixel BUSY falls once the transform has also computed the padding rows that it drops.
+0x08      STATUS             0     RO      BUSY, a packet is offered on ``s_axis``, or a packet, segment, decoded block or pixel of an image is in the block, including the blocks of an open image that waits for its next segment; after an image's last pixel BUSY falls once the transform has also computed the padding rows that it drops.
 0x08      STATUS             7:4   RO      sticky flags BAD_HEADER, UNSUPPORTED, LENGTH, OVERSIZE (bit 4 to 7)
 0x0C      IMAGES             31:0  RO      images started
 0x10      SEGMENTS           31:0  RO      packets accepted

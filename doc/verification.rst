@@ -975,10 +975,6 @@ dispatcher, lanes and gather stuck at 0, which no run of the testbench
 reaches, because the testbench never reads STATUS while only those units
 hold work.
 
-On commit a4f98cf the set ``onestrip`` failed (26,657 pixels), and so did
-``busy_gather``, ``ring_reset_late`` and ``closed_one_strip``, and the ring
-unit bench failed four checks. All pass on the RTL of release 1.4.
-
 What the bench leaves out
 -------------------------
 

@@ -231,11 +231,6 @@ Open:
   census by stage and class (`make hold-census`) was not run on it.
 - The integration notes' figures, other than the pin table, are release
   1.3's (runs H3 and R6) and were not measured again on release 1.4.
-- BUSY also reads 1 while a packet waits at `s_axis` without being taken,
-  because the dispatcher leaves its idle state when it sees `s_axis_tvalid`
-  (with ENABLE low, or while it waits for its lane), before `s_axis_tready`
-  rises. The interface description counts a packet in the block only once
-  it is taken; this case was left as it is.
 - Register gating is at eleven gates. 69 ungated banks of eight bits or more
   remained in release 1.2's report, less the dispatcher's four now gated
   (`make register-gating`). The four lane gates are open through the whole
