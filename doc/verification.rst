@@ -405,7 +405,9 @@ Review cases are the ids of the design review table.
        output held back and released for one ring cycle after the snapshot,
        whose beats it must not count, and PIXELS read while it counts, each
        within the pixels handed over around its request,
-       STATUS.BUSY seen high during the image, a CLEAR, ENABLE at 0 holding an image start for 3,000 cycles, and
+       STATUS.BUSY read high while the first segment of the first image is
+       in the block and no output beat has left, and seen high during the
+       image, a CLEAR, ENABLE at 0 holding an image start for 3,000 cycles, and
        ``rst_n`` asserted while a frame for node 2 is inside the decoder,
        which must arrive intact. During that reset the ``clk``-side registers
        give error responses and CONTROL keeps its value, which the next image
@@ -924,6 +926,13 @@ checkout") the mutants step caught 26 of 30 in the all-modules draw, with
 the same four survivors, and 20 of 20 in control logic: its list gives
 ``test=lossless`` for 90 and ``test=mixed`` for 100.
 
+With release 1.4's release bars (R13, ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit c4992d1, run record
+"Sign-off of release 1.4") sign-off counted the testbench alone: 26 of 30 in
+the all-modules draw, with the same four survivors, and 20 of 20 in control
+logic; its list gives ``test=ring`` for mutant 11, and coverage read 99.51%
+of lines and 98.29% of branches.
+
 The clean build of the two bench files took ``lossless`` from 34,116 to 57,866 ``clk`` cycles and from 0.81 to 1.16 s of CPU time
 (cases of commit 531f70d against 8eda350, one run each on a loaded
 machine), and ``mixed`` from 64,021 to 80,891 cycles and from 1.22 to
@@ -970,10 +979,10 @@ Two of the top-level cases, ``busy_gather`` and ``closed_one_strip``, also
 stand as a port-only bench of their own (``tests/extra/idc_extra_tb.sv``,
 with its vectors in ``tests/cases/extra_*.hex``), which sign-off runs beside
 the testbench for coverage and mutants (``[[extra_bench]]``), though not at
-a release. It catches mutant 11 of the draw, the BUSY term of the
-dispatcher, lanes and gather stuck at 0, which no run of the testbench
-reaches, because the testbench never reads STATUS while only those units
-hold work.
+a release. Mutant 11 of the draw, the BUSY term of the dispatcher, lanes and
+gather stuck at 0, is caught by ``busy_gather`` and by the testbench's
+``ring`` run, which reads STATUS while the first segment of an image is in
+the block.
 
 What the bench leaves out
 -------------------------

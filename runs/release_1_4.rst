@@ -14,6 +14,11 @@ reset, ignored. Each mend has a test that failed on release 1.3's RTL
 (commit a4f98cf) and passes now (verification document, "Unit benches and
 top-level cases").
 
+Release 1.4 is commit c4992d1, the design of commit 2d9203f with the locked
+testbench that reads STATUS.BUSY during an image's first segment. ``make
+signoff`` passed on a clean checkout of 2d9203f (R12), and the release bars
+on a clean checkout of c4992d1 (R13).
+
 Layouts
 -------
 
@@ -182,13 +187,71 @@ they are not proved. Our own checks in the same run passed: ``scan shift:
 floorplan check and the target check with 27 passed and 0 failed each, the
 bench's twelve runs with every watch, and ``FIGURE state_word_cycles 4``.
 
-The release bars were not run. At a release sign-off counts the testbench
-alone for coverage and mutants, and its own note reads 83.3% of the
-all-modules draw there, under the 85% bar, so the mutant check would fail.
+The release bars were not run in R12. At a release sign-off counts the
+testbench alone for coverage and mutants, and its own note reads 83.3% of
+the all-modules draw there, under the 85% bar, so the mutant check would
+have failed on commit 2d9203f; R13 below ran them with the testbench that
+reads STATUS.BUSY during the first segment.
 The seeded deck draws and the hold census were not run on this layout.
 ``make sram-clock-alignment`` on H4's final database and hand-off SPEF
 failed for band store macros 12 (-36.4 ps) and 4 (-34.3 ps) at SS against
 its 30 ps window, as on release 1.3's layout.
+
+Release bars (R13)
+------------------
+
+Commit c4992d1 takes the locked testbench, whose ``ring`` run now waits for
+the first input beat of the first image, reads STATUS, checks that no output
+beat has left by the time of the snapshot, and checks BUSY = 1. Its other
+changes after 2d9203f are documents; RTL, constraints, flow and views are
+those of 2d9203f. We cloned commit c4992d1 into a folder beside the project
+folder, linked its ``build/`` to an empty folder under ``/var/cache`` and ran
+
+::
+
+    /usr/bin/time -v make signoff SIGNOFF_FLAGS=--release SIGNOFF_DIR=build/signoff/release
+
+from 03:16:19 to 04:10:33 (54:14 wall, peak resident memory 16.7 GB, exit
+0), with the CI trial of the same commit beside it until 03:29. Synthesis
+and the layout rebuilt H4's layout (``final.def`` sha256 19a904c9...).
+Sign-off ended in
+
+::
+
+    PASS  rebuilt      10 of 10 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  lvs          7 of 7 items passed, 601 s
+    PASS  coverage     3 of 3 items passed, 982 s
+    PASS  mutants      2 of 2 items passed, 2339 s
+    PASS  drc          3 of 3 items passed, 2447 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_pixels_per_kcycle=962 bench_worst_segment_cycles=9070 synth_cells=83988 die_area_um2=1.8371e+05
+    core_area_um2=1.793e+05 cell_area_um2=13479 wire_length_um=9.5191e+05 power_mw=215.66 period_ns=0.952
+    setup_slack_ns=0.038926 hold_slack_ns=0.004613 timed_endpoints=65598 exceptions=20 excepted_endpoints=364 max_delays_ns=10.952
+    SIGNOFF PASS idc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the report's ``release`` true. Every recorded figure equals R12's. The
+figures that count the testbench alone:
+
+=============================== ===================================================
+figure                          R13
+=============================== ===================================================
+coverage, lines and branches    99.51% (2,437 of 2,449), 98.29% (1,092 of 1,111)
+mutants, all and control        26 of 30 (survivors 0, 1, 23 and 26), 20 of 20
+mutant 11                       caught by ``ring``
+DRC                             0 markers beyond the 17 stock rules, 271,027 in them
+LVS                             0 shorts, 0 of 96,786 nets open, 300 port labels
+netlist against RTL             87 of 87 outputs, 15,122 of 15,171 next states proved
+bench simulation time           30.6 s for the twelve runs
+=============================== ===================================================
+
+Our own checks in the same run passed: ``scan shift: 16 of 16 chains
+pass``, ``XPROP PASS`` in the RTL and the netlist, the floorplan check and
+the target check with 27 passed and 0 failed each, the bench's twelve runs
+with every watch, and ``FIGURE state_word_cycles 4``. ``signoff/pending``
+holds the project's two rows ``tready_draws`` and ``ring_receive_race``,
+which name no check that failed.
 
 CI trials
 ---------
@@ -202,6 +265,8 @@ b8c2d61   from 23:22, beside R9    14 passed, 1 failed          mutants, 25 of 3
                                                                 time not kept
 82dbd12   00:39:19 to 00:52:13     15 passed, 0 failed          beside R11
 bf5648c   02:13:37 to 02:24:11     15 passed, 0 failed          alone on the machine
+c4992d1   03:16:59 to 03:29:35     15 passed, 0 failed          beside R13; mutant 11
+                                                                caught by ``ring``
 ========= ======================== ============================ =========================
 
 The first trial's mutant check failed as R9's did, before the extra bench.

@@ -64,6 +64,7 @@ release_1_4 H4      hand-off, flow     +27.0     0          +8.0     0 edges    
 release_1_4 R9      sign-off, failed   +38.9     0          +4.6     0 edges       0     183,713
 release_1_4 R11     sign-off, record   +38.9     0          +4.6     0 edges       0     183,713
 release_1_4 R12     sign-off           +38.9     0          +4.6     0 edges       0     183,713
+release_1_4 R13     release bars       +38.9     0          +4.6     0 edges       0     183,713
 =================== ================== ========= ========== ======== ============= ===== =================
 
 Records:
@@ -175,6 +176,6 @@ Records:
 - ``release_1_4.rst``: release 1.4's layouts (L1 with the route stage of
   release 1.3, which missed setup, L2 with hold repaired first on the global
   routes, and H4, the release's layout), the first clean checkout run R9,
-  the recording run R11, the clean checkout run R12 and the CI trials. The
-  rows of L1, L2 and H4 are the flow's final report, those of R9, R11 and
-  R12 sign-off's.
+  the recording run R11, the clean checkout run R12, the release bars
+  (R13) and the CI trials. The rows of L1, L2 and H4 are the flow's final
+  report, those of R9, R11, R12 and R13 sign-off's.

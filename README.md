@@ -16,7 +16,7 @@ The routed block with four lanes: segment buffers and lane stores at the
 north, band and line stores in the two walls, the transform in the spine and
 the output at the south edge.
 
-**Release 1.4 (commit 2d9203f) is signed off.** It mends three faults of
+**Release 1.4 (commit c4992d1) is signed off with the release bars.** It mends three faults of
 release 1.3's RTL: an image closed after its first strip came out wrong in
 rows 1 to 7, because the transform's top pass in a level of one row pair took
 a line store slot that the image never wrote; STATUS.BUSY read 0 while the
@@ -25,11 +25,12 @@ their strip; and `ring_in_ready` could open one `ring_clk` edge before the
 ring node left reset, so a frame offered at the release was lost. Each mend
 has a test that fails on release 1.3's RTL and passes now. The block was laid
 out anew, with the route stage's hold repair moved ahead of its setup repair.
-`make signoff` on a clean checkout of it printed `SIGNOFF PASS idc: 30
-passed; not applicable: frozen, antenna, levels, faults` (run R12, record
-"Sign-off of release 1.4"). The release bars were not run on it: at a
-release sign-off counts the testbench alone for mutants, which catches 25 of
-30 (see Open). Release 1.3 (commit 97ad060), release 1.2 (commit a15462f),
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it printed
+`SIGNOFF PASS idc: 30 passed; not applicable: frozen, antenna, levels,
+faults` with the report's `release` true (run R13, record "Sign-off of
+release 1.4"). Its design is that of commit 2d9203f, on which `make signoff`
+passed from a clean checkout (run R12); c4992d1 adds the testbench's read of
+STATUS.BUSY during an image's first segment. Release 1.3 (commit 97ad060), release 1.2 (commit a15462f),
 release 1.1.1 (commit 6dabe20) and release 1.0 (commit de1fc5f) still build
 from their own commits.
 
@@ -37,41 +38,44 @@ from their own commits.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| main clock, setup at SS | 0.952 ns, 30 ps uncertainty, 5% OCV | +38.9 ps (lane 2's `u_window.skip_bits[4]` to `window[14]`) | R12, 2d9203f |
-| hold at SS and FF | 8 ps uncertainty | +23.6 ps at SS, +4.6 ps at FF (func and shift; segment buffer 0's read data to lane 0's window) | R12, 2d9203f |
-| shift mode, both clocks 10 ns | met | +5.19 ns setup; hold as in func | R12, 2d9203f |
-| power | at most 250 mW at TT in the throughput window | 215.7 mW with the SRAMs at their specified power (estimate) | R12, 2d9203f |
-| standard-cell area | at most 14,500 um2 (no fill, decap or tap) | 13,478.8 um2 (13,607.3 in release 1.3) | R12, 2d9203f |
-| static IR drop | at most 3% a rail | 1.17% on VDD, 1.44% on VSS (estimate: SRAM power as specified) | R12, 2d9203f |
-| router violations | 0 | 0 after routing and after the hold ECO | R12, 2d9203f |
-| DRC | no class beyond a stock block's | 0 markers beyond the 17 stock rules in the default draw (271,027 in them); 368 of the 1,840 windows read | R12, 2d9203f |
-| LVS | clean | clean: 0 shorts, 0 of 96,786 nets open, 300 of 300 port labels on their pins (the kit has no LVS deck; the metal is traced to the cells' pins) | R12, 2d9203f |
-| sustained throughput | at least 819 pixels a 1,000 cycles | 962 (4 lanes) | R12, 2d9203f |
-| worst segment decode | at most 10,000 cycles | 9,070 | R12, 2d9203f |
-| state word, read to write-back | at most 4 cycles | 4 (own bench, every run) | R12, 2d9203f |
-| size | about 80,000 instances | 83,988 synthesized cells, 93,311 logic instances placed (3,000 of them hold buffers; 93,519 and 2,245 in release 1.3) | R12, 2d9203f; hold buffers counted in H4's `final.def` |
-| die area | at most 183,713 um2 | 183,713 um2 (231.1 x 794.9 um) | R12, 2d9203f |
+| main clock, setup at SS | 0.952 ns, 30 ps uncertainty, 5% OCV | +38.9 ps (lane 2's `u_window.skip_bits[4]` to `window[14]`) | R13, c4992d1 |
+| hold at SS and FF | 8 ps uncertainty | +23.6 ps at SS, +4.6 ps at FF (func and shift; segment buffer 0's read data to lane 0's window) | R13, c4992d1 |
+| shift mode, both clocks 10 ns | met | +5.19 ns setup; hold as in func | R13, c4992d1 |
+| power | at most 250 mW at TT in the throughput window | 215.7 mW with the SRAMs at their specified power (estimate) | R13, c4992d1 |
+| standard-cell area | at most 14,500 um2 (no fill, decap or tap) | 13,478.8 um2 (13,607.3 in release 1.3) | R13, c4992d1 |
+| static IR drop | at most 3% a rail | 1.17% on VDD, 1.44% on VSS (estimate: SRAM power as specified) | R13, c4992d1 |
+| router violations | 0 | 0 after routing and after the hold ECO | R13, c4992d1 |
+| DRC | no class beyond a stock block's | 0 markers beyond the 17 stock rules in the default draw (271,027 in them); 368 of the 1,840 windows read | R13, c4992d1 |
+| LVS | clean | clean: 0 shorts, 0 of 96,786 nets open, 300 of 300 port labels on their pins (the kit has no LVS deck; the metal is traced to the cells' pins) | R13, c4992d1 |
+| sustained throughput | at least 819 pixels a 1,000 cycles | 962 (4 lanes) | R13, c4992d1 |
+| worst segment decode | at most 10,000 cycles | 9,070 | R13, c4992d1 |
+| state word, read to write-back | at most 4 cycles | 4 (own bench, every run) | R13, c4992d1 |
+| size | about 80,000 instances | 83,988 synthesized cells, 93,311 logic instances placed (3,000 of them hold buffers; 93,519 and 2,245 in release 1.3) | R13, c4992d1; hold buffers counted in H4's `final.def` |
+| die area | at most 183,713 um2 | 183,713 um2 (231.1 x 794.9 um) | R13, c4992d1 |
 | SLVT share | at most 25% of instances | 12.3% (11.8% in release 1.3) | H4's `final.def`, cells named `*_SL` of the 93,311 |
-| outline | about 3.5:1, 62% starting utilization | core 3.49:1, 61.7% at start, 63.0% placed | R12, 2d9203f |
-| pins | stream and ring input north, outputs south, none east or west | met | R12, 2d9203f |
-| layers | signals on M2 to M7, supply pins on M7 | met | R12, 2d9203f |
-| coverage | 90% of lines and branches | 99.51% of lines, 98.38% of branches (99.5% and 98.3% by the testbench alone) | R12, 2d9203f |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 (survivors 0, 1, 23 and 26, as in every release; 11 caught by the extra bench alone, so 25 by the testbench), 20 of 20 in control | R12, 2d9203f |
-| scan | 16 chains, every flop but the reset synchronizers' | 16 chains (11 of 1,003, 4 of 1,004, and 86 on ring_clk), stitched clock gate by clock gate and shifted through in simulation | R12, 2d9203f |
-| clock gating | throughout | 11 register gates and one gate for each of the 30 SRAMs | R12, 2d9203f |
+| outline | about 3.5:1, 62% starting utilization | core 3.49:1, 61.7% at start, 63.0% placed | R13, c4992d1 |
+| pins | stream and ring input north, outputs south, none east or west | met | R13, c4992d1 |
+| layers | signals on M2 to M7, supply pins on M7 | met | R13, c4992d1 |
+| coverage | 90% of lines and branches | 99.51% of lines, 98.29% of branches by the testbench alone (98.38% of branches with the extra bench, R12) | R13, c4992d1 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 by the testbench alone (survivors 0, 1, 23 and 26, as in every release; 11 caught by the `ring` run), 20 of 20 in control | R13, c4992d1 |
+| scan | 16 chains, every flop but the reset synchronizers' | 16 chains (11 of 1,003, 4 of 1,004, and 86 on ring_clk), stitched clock gate by clock gate and shifted through in simulation | R13, c4992d1 |
+| clock gating | throughout | 11 register gates and one gate for each of the 30 SRAMs | R13, c4992d1 |
 
-R12 is `make signoff` on a clean checkout of commit 2d9203f, which is
-release 1.4, beside the project folder, with `build/` linked to an empty
-folder. R11 is `signoff run signoff/idc.toml --record` on the checks that
+R13 is `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
+commit c4992d1, which is release 1.4, beside the project folder, with
+`build/` linked to an empty folder; every recorded figure equals R12's. R12
+is `make signoff` on a clean checkout of commit 2d9203f, the same design
+with the testbench before its read of STATUS.BUSY. R11 is `signoff run signoff/idc.toml --record` on the checks that
 give the recorded figures (bench, placement, size, routing, power, ir, slack,
 electrical, clocks, exceptions, constrained, sdc, corners, parasitics,
 structure, macros, grid and goals) in the project folder at commit 82dbd12,
 on the same layout (H4), which wrote the `runs/signoff.csv` of 2d9203f.
 R9, the first clean run, at commit b8c2d61, failed only on the record, since
 the new layout has 3.9% less wire and 364 excepted endpoints against 372,
-and on mutant 11, which the extra bench of commit ea423f8 now catches. The
-layout-based figures of R9, R11 and R12 are equal. The SLVT share and the
-hold buffer count are counted from the `final.def` of H4, which R12 rebuilt
+and on mutant 11, which the extra bench of commit ea423f8 and the
+testbench's `ring` run of commit c4992d1 now catch. The
+layout-based figures of R9, R11, R12 and R13 are equal. The SLVT share and the
+hold buffer count are counted from the `final.def` of H4, which R12 and R13 rebuilt
 with the same sha256. Release 1.3's figures are in `runs/release_1_3.rst`,
 release 1.4's runs in `runs/release_1_4.rst`.
 
@@ -173,14 +177,6 @@ margins cover (see below).
 
 Open:
 
-- The release bars count only the testbench for mutants, and it catches 25
-  of 30 there. Mutant 11 of release 1.4's draw, the BUSY term of the
-  dispatcher, lanes and gather stuck at 0, is caught only by our port-only
-  extra bench (`case=busy_gather`), since the locked testbench never reads
-  STATUS while only those units hold work. So release 1.4 passes `make
-  signoff` but would fail the release bars' mutant check, which was not run
-  (sign-off's own note in R12 and in the CI trial: "83.3% by the design's
-  own bench alone, which is what binds at a release").
 - Mutant survivors in the all-modules draw (verification document): the
   same four as in release 1.0 (0, 1, 23 and 26). The equivalence tool
   proved 1. For 0, 23 and 26 our own bench asserts the key claim of each
@@ -191,15 +187,16 @@ Open:
   asserted".
 - Control mutants 90 (a dispatcher booking pointer bit inverted) and 100
   (the parser's flag of fresh bits written at a checkpoint, inverted), which
-  survived release 1.1's draw, are caught in R12, as in R7, by
+  survived release 1.1's draw, are caught in R13, as in R12 and R7, by
   `lossless` and `mixed`, 20 of 20 in control logic, as in release 1.1.1. No mutant of the
   draw falls in the new gates, whose enables are the macros' own access
   enables. The catch of 100 rests on one picture of
   `mixed`, found by a search, whose stage-4 visit meets the case only by the
   lane's timing; a change to that timing can lose it, as 90 was lost
   between releases 1.0 and 1.1 (verification document).
-- The deck reads a sample of the die. On release 1.4's layout only R12's
-  default draw of 368 windows was read, and seeded draws were not run. On
+- The deck reads a sample of the die. On release 1.4's layout only the
+  default draw of 368 windows was read (in R12 and again in R13), and seeded
+  draws were not run. On
   release 1.3's layout the default
   draw and seeds 1 and 2 read 655 distinct windows of 1,840, 403 of them
   with M2, and found no marker beyond the stock classes; the other 1,185
@@ -262,16 +259,19 @@ Open:
 
 ## Releases
 
-Release 1.4 is commit 2d9203f. It mends the transform's top pass in a level
+Release 1.4 is commit c4992d1. It mends the transform's top pass in a level
 of one row pair (an image closed after one strip), counts the gather's band
 store slots in STATUS.BUSY, and has the ring node gate `ring_in_ready` and
 `ring_out_valid` with its own reset in place of a second synchronizer of
 `ring_rst_n`; the route stage repairs hold before setup on the global
-routes, and the layout, views and `runs/signoff.csv` are new. Its
-standard-cell area is 13,478.8 um2, with 3,000 hold buffers. `make signoff`
-on a clean checkout of it printed `SIGNOFF PASS idc: 30 passed; not
-applicable: frozen, antenna, levels, faults` (run R12, record
-`runs/release_1_4.rst`). No ECO script or metal change of release 1.3's
+routes, and the layout, views and `runs/signoff.csv` are new. The
+testbench's `ring` run reads STATUS.BUSY during an image's first segment.
+Its standard-cell area is 13,478.8 um2, with 3,000 hold buffers. `make
+signoff SIGNOFF_FLAGS=--release` on a clean checkout of it printed `SIGNOFF
+PASS idc: 30 passed; not applicable: frozen, antenna, levels, faults` with
+the report's `release` true (run R13, record `runs/release_1_4.rst`), and
+`make signoff` passed on a clean checkout of commit 2d9203f, the same design
+before that read (run R12). No ECO script or metal change of release 1.3's
 layout was carried over, since the block was laid out anew.
 
 Release 1.3 is commit 97ad060. It repairs hold in every layout stage with
