@@ -267,6 +267,7 @@ b8c2d61   from 23:22, beside R9    14 passed, 1 failed          mutants, 25 of 3
 bf5648c   02:13:37 to 02:24:11     15 passed, 0 failed          alone on the machine
 c4992d1   03:16:59 to 03:29:35     15 passed, 0 failed          beside R13; mutant 11
                                                                 caught by ``ring``
+94d570a   04:11:48 to 04:23:31     15 passed, 0 failed          alone on the machine
 ========= ======================== ============================ =========================
 
 The first trial's mutant check failed as R9's did, before the extra bench.
